@@ -1,0 +1,389 @@
+Laburnum-LFE interface
+======================
+
+Laburnum-LFE looks up IPv4 destination keys in an indexed, partitioned prefix table. The packet parser
+hands it up to four keys a cycle, and it returns one 64-bit next-hop record for each key to the
+forwarding stage, in the order in which the keys arrived. This document gives what you can see at the
+ports and through the registers, exactly enough to verify the block from it. The plan (doc/plan.rst)
+gives the structure behind it.
+
+Clocks and resets
+-----------------
+
+Every lookup port and all lookup logic run on ``core_clk``. The control port runs on ``mgmt_clk``, which
+is asynchronous to ``core_clk``.
+
+======================  ===========================================================================
+Signal                  Use
+======================  ===========================================================================
+``core_clk``            1.176 ns (850 MHz) in functional mode, 10 ns in scan shift
+``mgmt_clk``            10 ns in both modes
+``core_rst_n``          core reset, active low, asynchronous at the pin
+``mgmt_rst_n``          management reset, active low, asynchronous at the pin
+======================  ===========================================================================
+
+Each reset is synchronized to its own clock on both edges: the block samples the pin through two
+flip-flops, and its logic enters and leaves reset at the second rising edge of its clock that sees the
+new level. The handshake outputs of a domain (``key_ready`` and ``res_valid`` on the core side,
+``ctl_ack`` on the management side) are gated by that synchronized reset, so they fall at the same edge
+at which the logic behind them enters reset, and every handshake output changes only on a rising edge
+of its own clock. A transfer can therefore still complete at the first edge after the pin falls. Its
+contents are lost with the rest of the logic's state.
+
+Each reset pin must be held asserted for at least 40 ns (four ``mgmt_clk`` periods), so that both
+domains see it.
+
+Ports
+-----
+
+Lane ``i`` of a bus occupies the ``i``-th field from bit 0, so ``key_data[32*i+31:32*i]`` is the key of
+lane 0 for ``i`` = 0. Every output comes from a register, gated only by its domain's reset as above.
+
+==================  ====  =====  ===========  ===============================================
+Port                Dir   Width  Clock        Meaning
+==================  ====  =====  ===========  ===============================================
+``key_valid``       in    4      core_clk     lanes of the beat that carry a key
+``key_data``        in    128    core_clk     the 32-bit keys, lane ``i`` in bits ``32i+31:32i``
+``key_tag``         in    32     core_clk     an 8-bit tag a lane, returned with the result
+``key_ready``       out   1      core_clk     the block accepts a beat at this edge
+``res_valid``       out   4      core_clk     lanes of the result beat that carry a result
+``res_data``        out   256    core_clk     the 64-bit next-hop records
+``res_tag``         out   32     core_clk     the tags of the keys
+``res_hit``         out   4      core_clk     the key matched a prefix
+``res_ready``       in    1      core_clk     the forwarding stage takes the result beat
+``ctl_req``         in    1      mgmt_clk     a control request
+``ctl_write``       in    1      mgmt_clk     the request is a write
+``ctl_addr``        in    16     mgmt_clk     register word address
+``ctl_wdata``       in    32     mgmt_clk     write data
+``ctl_ack``         out   1      mgmt_clk     the request completes at this edge
+``ctl_err``         out   1      mgmt_clk     the completing request failed and had no effect
+``ctl_rdata``       out   32     mgmt_clk     read data of the completing request
+``scan_en``         in    1      both         scan shift enable
+``test_mode``       in    1      both         test mode: bypasses the reset synchronizers
+``scan_in``         in    17     both         chains 0 to 15 on core_clk, chain 16 on mgmt_clk
+``scan_out``        out   17     both         as ``scan_in``
+==================  ====  =====  ===========  ===============================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be held low.
+
+Lookup
+------
+
+Key beats
+~~~~~~~~~
+
+A key beat transfers at a rising edge of ``core_clk`` at which ``key_ready`` is high. It carries the keys
+of the lanes whose ``key_valid`` bit is set. A beat with no valid bit transfers nothing. The keys of one
+beat arrive in lane order, lane 0 first, and any pattern of valid bits is allowed. The parser may change
+the beat at any edge, whether or not it transferred.
+
+``key_ready`` is a registered output. The block can take every beat that the parser offers while
+``key_ready`` is high, because a skid buffer of four beats behind the key registers holds the beats that
+arrive before a stall is seen at the port. ``key_ready`` falls when that buffer cannot take four more
+beats. The buffer fills when one of these holds:
+
+* a beat waits in the credit stage because one of its banks has no free queue entry or one of its
+  partitions has no room for its keys in its dispatch queue,
+* the reorder buffer has fewer free slots than the keys of the beat at the head of the skid buffer,
+* results back up because ``res_ready`` is low.
+
+A key is never dropped, duplicated or reordered by a stall.
+
+Result beats
+~~~~~~~~~~~~
+
+A result beat transfers at a rising edge at which ``res_ready`` is high and ``res_valid`` is not zero.
+Results leave in the order in which their keys arrived, and a result beat fills its lanes from lane 0
+up, so ``res_valid`` is always ``0001``, ``0011``, ``0111`` or ``1111`` when it is not zero. Lane ``i``
+carries the next-hop record in ``res_data[64*i+63:64*i]``, the key's tag in ``res_tag[8*i+7:8*i]`` and
+``res_hit[i]``. A result beat may mix keys of different key beats. While ``res_ready`` is low the result
+beat holds its value. The block may present a result beat whether or not ``res_ready`` is high.
+
+Lookup function
+~~~~~~~~~~~~~~~
+
+1. Key selection. The directory index is six key bits at the positions in ``DIR_SELECT``: bit ``j`` of
+   the index is key bit ``DIR_SELECT.pos[j]``. The row within the group is five key bits at the
+   positions in ``ROW_SELECT``: bit ``j`` of the row is key bit ``ROW_SELECT.pos[j]``.
+2. Directory. Entry ``e`` names a bank (0 to 15) and a slot (0 to 7) in it. Bank ``b`` is bank ``b mod
+   4`` of partition ``b / 4``. The SRAM row is ``slot * 32 + row``.
+3. Match. A row holds two 64-bit entries, entry 0 in bits 63:0 and entry 1 in bits 127:64:
+
+   ========  ======  ====================================================
+   Bits      Field   Meaning
+   ========  ======  ====================================================
+   31:0      prefix  the prefix, most significant bit first
+   37:32     length  prefix length in bits; 0 matches every key, and a
+                     value above 32 is taken as 32
+   39:38     ---     reserved, ignored
+   47:40     index   next-hop index
+   62:48     ---     reserved, ignored
+   63        valid   the entry takes part in matching
+   ========  ======  ====================================================
+
+   A valid entry matches when the first ``length`` bits of the key, from bit 31 down, equal those of
+   the prefix. The longer matching entry wins, and entry 0 wins a tie.
+4. Result. On a match the result carries next-hop record ``index`` and ``res_hit`` is high. On a miss,
+   and for every key whose directory entry is not valid, it carries record ``DEFAULT_NEXTHOP`` and
+   ``res_hit`` is low.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Without contention a key's result is valid 14 cycles after the edge that transferred its beat (the
+result leaves at the 14th rising edge after it when ``res_ready`` is high), and never more than 16. The
+block sustains four lookups a cycle, 3.4 G/s at 850 MHz, on keys spread across the banks, with
+``res_ready`` high and no control traffic. Each bank reads one row a cycle and each partition takes two
+requests a cycle, so traffic that sends more than one key a cycle to one bank, or more than two to one
+partition, is slower.
+
+Control port
+------------
+
+The host raises ``ctl_req`` with ``ctl_write``, ``ctl_addr`` and ``ctl_wdata`` and holds all four
+stable until the request completes. A request completes at the rising edge of ``mgmt_clk`` at which
+``ctl_ack`` is high. ``ctl_ack`` is high for exactly one cycle, and ``ctl_err`` and ``ctl_rdata`` are
+valid in that cycle. After the completing edge the host must hold ``ctl_req`` low for at least one
+cycle before the next request. ``ctl_rdata`` is zero for a write and for a failed request.
+
+A request that fails completes with ``ctl_err`` high and has no effect. A request fails when:
+
+* its address is not in the register map, or it writes a read-only register,
+* it needs the core (every address from ``0x0010`` up) while the core is in reset,
+* a rule of its register below rejects it.
+
+Requests that need the core cross to ``core_clk`` and back, and take about four ``mgmt_clk`` cycles, or
+longer when they wait for a bank or a retirement cycle as below.
+
+Registers
+---------
+
+Addresses are word addresses on ``ctl_addr``. Fields not named are reserved: written as zero, read as
+zero.
+
+Management registers
+~~~~~~~~~~~~~~~~~~~~
+
+These work while the core is in reset.
+
+=========  =============  ====  ==========  =========================================================
+Address    Name           Kind  Reset       Content
+=========  =============  ====  ==========  =========================================================
+0x0000     ID             RO    0x4C464501  identifies the block and its version
+0x0001     SCRATCH        RW    0           free for software
+0x0002     STATUS         RO    --          bit 0: the core is in reset, as seen on ``mgmt_clk``
+=========  =============  ====  ==========  =========================================================
+
+Core registers
+~~~~~~~~~~~~~~
+
+These are reset by the core reset.
+
+=========  ===============  ====  ===========  =====================================================
+Address    Name             Kind  Reset        Content
+=========  ===============  ====  ===========  =====================================================
+0x0010     DIR_SELECT       RW    0x3FEEF37A   six 5-bit key bit positions, ``pos[j]`` in bits
+                                               ``5j+4:5j``; reset positions 26 to 31
+0x0011     ROW_SELECT       RW    0x019C5ED5   five 5-bit key bit positions, ``pos[j]`` in bits
+                                               ``5j+4:5j``; reset positions 21 to 25
+0x0012     DEFAULT_NEXTHOP  RW    0            bits 7:0: record returned on a miss
+0x0013     REBALANCE        RW    0x0004_0C00  bit 0 enable; bits 12:8 threshold; bits 19:16 margin
+0x0014     MOVE_STATUS      RO    0            see Group move
+0x0015     MOVE_COUNT       RO    0            bits 15:0 moves done, bits 31:16 moves cancelled
+0x0016     DECISION_TIME    RO    0            cycle counter at the last registered move decision
+0x0017     BEAT_TIME        RO    0            cycle counter at the last key beat transfer
+0x0020+b   OCCUPANCY[b]     RO    0            bits 4:0: credits in use of bank ``b`` (0 to 15)
+0x0100+e   DIRECTORY[e]     RW    0            entry ``e`` (0 to 63): bit 31 valid, bits 6:4 slot,
+                                               bits 3:0 bank
+0x0200+s   SLOT[s]          RW    0            slot ``s = bank*8 + slot``: bits 1:0 state
+0x1000+    NEXTHOP          RW    --           ``0x1000 + 2*index + half``: half 0 is bits 31:0 of
+                                               record ``index``, half 1 bits 63:32
+0x2000+    ROW_BY_ENTRY     RW    --           ``0x2000 + 128*entry + 4*row + word``
+0x4000+    ROW_BY_SLOT      RW    --           ``0x4000 + 1024*bank + 128*slot + 4*row + word``
+=========  ===============  ====  ===========  =====================================================
+
+The cycle counter counts ``core_clk`` cycles from zero, starting at the first edge after the core
+leaves reset, and wraps at 2^32.
+
+Slot states
+~~~~~~~~~~~
+
+Each of the 128 slots (16 banks of 8) has a state. Reads of ``SLOT[s]`` return it, and writes are
+commands in bits 1:0.
+
+=====  ===========  ==========================================================================
+Code   State        Meaning
+=====  ===========  ==========================================================================
+0      free         holds no group; the rebalancer may pick it as a move target
+1      reserved     held by software, which may write its rows by slot
+2      mapped       a valid directory entry names it
+3      move target  a move is copying a group into it
+=====  ===========  ==========================================================================
+
+========  ==============================================================================
+Command   Effect
+========  ==============================================================================
+1         reserve: free becomes reserved; fails in any other state
+0         free: reserved becomes free; fails in any other state
+2, 3      fail
+========  ==============================================================================
+
+Directory writes
+~~~~~~~~~~~~~~~~
+
+A write of ``DIRECTORY[e]`` with bit 31 set maps entry ``e`` to the written bank and slot. It is
+accepted when the slot is reserved, or is the slot that entry ``e`` already maps. The slot then becomes
+mapped, and the slot that entry ``e`` mapped before, if another, becomes reserved, so that software can
+free it once the keys that used it have returned. A write with bit 31 clear unmaps entry ``e``, and its
+slot becomes reserved. Any other write fails, so that two valid entries never name one slot. A write
+that names the moving entry, the move's source slot or its target slot cancels a move that has not
+flipped (see Group move) before it takes effect. A read returns the entry as the lookups see it.
+
+Table rows
+~~~~~~~~~~
+
+A row is 128 bits, written and read as four 32-bit words, word ``w`` being bits ``32w+31:32w``. The
+bank SRAM has no write mask, so a row is always written whole. Writes of words 0, 1 and 2 (to any row
+address) are held in a staging register at the top. A write of word 3 completes the row: the block
+writes ``{word 3, staged word 2, staged word 1, staged word 0}`` to the row that word 3 addresses, in
+one SRAM write, and acknowledges word 3 only when that write is done. You must therefore write words
+0, 1, 2 and 3 of a row in that order. A read of any word reads the row from the SRAM and returns the
+word.
+
+``ROW_BY_ENTRY`` addresses a row through the live directory. It fails when entry ``e`` is not valid.
+The address is translated once, when word 3 is written, so a move cannot split a row write. A write
+to a row of a group that is being moved goes to the source slot and marks the row to be copied again.
+
+``ROW_BY_SLOT`` addresses a row by its physical bank and slot. A write fails unless the slot is
+reserved, so software can load a new group but can never write a slot that lookups or a move use.
+Reads work in every state.
+
+A table operation waits for a cycle in which its bank serves no lookup. If it has waited 32 cycles it
+takes the next cycle. A lookup of a row and a write of that row are ordered by their SRAM accesses:
+a key whose beat transferred after the write was acknowledged sees the new row, and a key in flight
+during the write may see either row, never a mix of the two.
+
+Next-hop records
+~~~~~~~~~~~~~~~~
+
+The block keeps four copies of the 256-record next-hop table, one for each result lane. A write of
+half 0 is held in a staging register at the top. A write of half 1 writes the record ``{half 1,
+staged half 0}`` to all four copies in one cycle, and is acknowledged when that is done. You must write
+half 0 and then half 1. A read returns one half of the record in copy 0.
+
+Each access takes one retirement cycle, in which no result retires. It waits for a cycle with nothing
+to retire, for at most 32 cycles, and then takes the next cycle. All lanes of one result beat therefore
+always read the same version of every record. A key whose result retires after the write was
+acknowledged sees the new record.
+
+Group move
+----------
+
+A group is the 32 rows of one slot. The rebalancer moves a group from a busy bank to a quiet one while
+lookups go on, and flips the directory entry when the copy is complete.
+
+Occupancy and decision
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a credit counter of ``QUEUE_DEPTH`` credits (16). A key takes a credit of its bank at the
+third rising edge after the edge that transferred its beat, when the beat does not wait, and gives it
+back when its bank queue entry is freed. ``OCCUPANCY[b]`` is the number of credits in use.
+
+With ``REBALANCE.enable`` set, the decision logic picks:
+
+* the source bank: the bank with the highest occupancy, when it is above ``threshold``; the lowest
+  bank number wins a tie,
+* the entry: the lowest-numbered valid entry that maps a slot of the source bank,
+* the target: the bank with the lowest occupancy that has a free slot and whose occupancy is below
+  ``threshold - margin``; the lowest bank number wins a tie, and the lowest free slot in it is used.
+
+It registers a decision within 7 cycles of the credit change that made it possible, whether or not a
+move is running (``DECISION_TIME``). One decision waits while a move runs. Before a waiting decision
+starts, it is checked again against the current occupancy, slot states and directory, and dropped if it
+no longer holds.
+
+Copy and flip
+~~~~~~~~~~~~~
+
+A move starts by setting its target slot to move target. It then copies the 32 rows. A row is read in a
+cycle in which the source bank serves no lookup, and written in one in which the target bank serves
+none. A row that has waited 32 cycles takes the next cycle, so a move ends under full load. Each row
+has a dirty bit, set when the row is copied and set again by a control write to that row of the moving
+group, which goes to the source slot. Dirty rows are copied again. The flip waits until no row is dirty
+and the last target write is done. It then writes the entry with the target bank and slot, sets the
+target slot mapped, and the source slot stays mapped by nobody until every key allocated before the
+flip has returned, when it becomes free.
+
+``MOVE_STATUS`` holds: bit 0 a move is running, bit 1 a decision waits, bits 13:8 the entry, bits 19:16
+the source bank, bits 22:20 the source slot, bits 27:24 the target bank, bits 30:28 the target slot.
+
+Cancelling
+~~~~~~~~~~
+
+A directory write that names the moving entry, the source slot or the target slot, and arrives before
+the flip, cancels the move. The target slot becomes free again and the entry keeps its source. After the
+flip such a write takes effect as usual, and the old slot still becomes free only after the keys
+allocated before the flip have returned.
+
+Resets in operation
+-------------------
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+From the edge at which the core logic enters reset, ``key_ready`` and ``res_valid`` are low, every key
+in flight is lost, and every core register, the directory, the slot states and the move return to their
+reset values. SRAM contents are kept but are no longer named by any valid entry. The management side
+sees the core reset through a synchronizer. While it does, every request that needs the core completes
+at once with ``ctl_err``, and a request that was in flight to the core completes with ``ctl_err``.
+Management registers keep working. ``key_ready`` rises one cycle after the core leaves reset, and a
+beat offered at that edge is accepted.
+
+Management reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the edge at which the management logic enters reset, ``ctl_ack`` is low and a request in flight is
+dropped without completion. A control operation that the core had already started finishes there.
+Lookups go on unaffected. ``SCRATCH`` returns to 0.
+
+After either reset
+~~~~~~~~~~~~~~~~~~
+
+Before it takes a new request that needs the core, the management side sends one flush request across
+the crossing, which does nothing, and waits for its acknowledge and for the acknowledge to fall again.
+The core acknowledges a request only when it has no control operation in progress, so an operation
+still running from before the reset can never acknowledge a new request. A request raised in the first
+cycle after the reset ends waits for the flush and then completes normally.
+
+Concurrent requests on one resource
+-----------------------------------
+
+================================================  ==============================================
+Case                                              Outcome
+================================================  ==============================================
+Lookup and row write on one row                   Ordered by SRAM access; see Table rows
+Directory write and lookups in flight             A key uses the entry that it read at its
+                                                  directory stage; keys transferred after the
+                                                  write's acknowledge use the new entry
+Row write by entry to the moving group            Goes to the source slot and sets the row dirty;
+                                                  the flip waits for the recopy
+Directory write naming the moving entry or a      Cancels an unflipped move, then takes effect
+slot of the move
+Row write by slot to a mapped or target slot      Fails
+Two entries mapped to one slot                    The second write fails
+Next-hop write and retirement                     Takes one retirement cycle, after at most 32
+                                                  cycles; lanes of a beat agree
+Beats to a bank without credits                   The beat waits whole; ``key_ready`` falls
+Control request during core reset                 Completes with ``ctl_err``
+================================================  ==============================================
+
+Test
+----
+
+In test mode (``test_mode`` high) the reset synchronizers are bypassed and the reset pins drive the
+logic directly. With ``scan_en`` high every flip-flop except the reset synchronizers' shifts one place
+along its chain on each rising edge of its clock. Chain ``k`` for ``k`` from 0 to 15 runs from
+``scan_in[k]`` through chain ``k mod 4`` of partition ``k / 4`` and then through part of the top's
+``core_clk`` flip-flops to ``scan_out[k]``. Chain 16 holds the ``mgmt_clk`` flip-flops. A scan flip-flop
+of the kit has an inverting output, so a chain may invert. The lengths, order and inversion of the
+chains are given by the layout's scan report.
