@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each finding below was fixed in the plan and the specification, and is covered by the
+test or run named in the last column. Bench runs are named as the testbench names them (``+test=NAME``
+in designs/lfe_top.json).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A copied row waits for an idle target cycle while a control write updates the row in both slots.
+       The held copy then writes the old data to the target, and after the flip lookups return the old
+       next hop although the update was acknowledged.
+     - high
+     - A control write to the moving group goes to the source and sets the row's dirty bit. Dirty rows
+       are copied again, and the flip waits until no row is dirty and the last target write is done.
+     - Murphi model of the move (``make model``); bench run ``test=ordering``, case ``dr1_held_copy``
+   * - DR-2
+     - (a) A write by physical slot lands in a slot that a move has just freed. (b) Software loads a
+       slot that the rebalancer picks as a move target, and two entries share one slot.
+     - high
+     - Slot states (free, reserved, mapped, move target). Software reserves a slot before loading it,
+       writes by physical slot only to a reserved slot, and writes mapped groups by entry and row. A
+       directory write naming the moving entry or a slot of the move cancels an unflipped move.
+     - Murphi model; bench run ``test=ordering``, cases ``dr2a_freed_slot`` and ``dr2b_reserved_target``
+   * - DR-3
+     - The buses to P3 need about 473 tracks across the 12 um channel above P2, against about 305.
+     - high
+     - Two request lanes and a 32-bit table bus bring the partition to 229 signal pins. The first top
+       floorplan is routed globally before its placement is judged.
+     - Top global route (runs/), with the inside-corner channel overflow; scripts/check_top_floorplan
+   * - DR-4
+     - ``scan_en`` held at one value in every mode leaves its paths untimed, and a chain that mixed
+       clocks could not hold a bit across asynchronous clocks.
+     - high
+     - Shift holds only ``test_mode``; ``scan_en`` is free and timed as an input. Chain 16 holds the
+       ``mgmt_clk`` flip-flops and no chain mixes clocks.
+     - ``signoff run --only timing`` at both levels in func and shift; the scan shift simulation
+   * - DR-5
+     - A half-row write into an SRAM without a write mask overwrites the live entry, or loses data in
+       a read-modify-write. The kit's model, which ORs writes, hides it.
+     - high
+     - A row is always written whole, staged from four words. The project's SRAM model replaces the
+       row.
+     - bench run ``test=ordering``, case ``dr5_whole_row``, on the project's SRAM model
+   * - DR-6
+     - A credit stall had no place for beats already accepted while ``key_ready`` stayed high.
+     - medium
+     - The beat waits whole in the credit stage, the stall is a registered reason for ``key_ready`` to
+       fall, and a skid buffer holds beats that arrive before it is seen.
+     - bench run ``test=hotflow``
+   * - DR-7
+     - At four lookups a cycle every next-hop copy is read every cycle, so a write that waits for an
+       idle cycle never completes, and copies written apart disagree.
+     - medium
+     - A record write goes to all four copies in one retirement cycle, after waiting at most 32 cycles.
+     - bench run ``test=ordering``, case ``dr7_nexthop_write``
+   * - DR-8
+     - A port could accept a transfer at the edge after its reset asserted, and the management side
+       did not see a core reset.
+     - medium
+     - Handshake outputs are gated by the synchronized reset. The core reset is synchronized into the
+       management domain, where requests complete with ``ctl_err`` while it is asserted.
+     - bench run ``test=resets``
+   * - DR-9
+     - A second move decision waited behind a running move far beyond 7 cycles, and a target without
+       hysteresis sent its group back.
+     - medium
+     - The decision logic runs apart from the copy engine; one decision waits and is checked again. A
+       target must be below the threshold less a margin.
+     - bench run ``test=remap`` (``FIGURE depth_to_remap_cycles``, with a move running)
+   * - DR-10
+     - The corner tile's registers had no matched clock leg, about 120 ps ahead of the far partitions.
+     - medium
+     - The corner tile's tree gets its own trunk leg matched to the far legs.
+     - Flat timing script in func and shift at SS and FF (not built yet)
+   * - DR-11
+     - Sizing at synthesis overshoots the placed count by about 19,000 cells.
+     - medium
+     - ``QUEUE_DEPTH`` is set from the placed count of each level.
+     - Cell counts in runs/ at synthesis and placement
+   * - DR-12
+     - The SRAM power adder came out negative for the 256x64.
+     - low
+     - Fixed adders: 0.78 mW for each 256x128, none for the 256x64.
+     - ``power.macro_mw`` in both sign-off configurations; power/instances.tsv of the sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The four words of a control row write are translated apart, so a flip or a copy between them
+       mixes two rows.
+     - high
+     - The top collects the four words and translates once, on word 3, then sends the row to the
+       partition as one table operation that neither a copy nor a flip can interrupt.
+     - bench run ``test=ordering``, case ``row_write_across_flip``
+   * - R2-2
+     - An entry without a valid bit names a real slot, so a move can free a slot that another entry
+       still uses, and an unmapped entry searches a real group.
+     - high
+     - Each entry has a valid bit. An invalid entry misses and never moves. A directory write that
+       maps a slot that is not reserved, or already mapped by another entry, fails.
+     - bench run ``test=control``, cases ``unmapped_entry_miss`` and ``duplicate_mapping``
+   * - R2-3
+     - After a management reset a new request can take the acknowledge of an old one still running in
+       the core.
+     - high
+     - After either reset the management side sends a flush request first.
+     - bench run ``test=resets``, case ``mgmt_reset_during_nexthop_write``
+   * - R2-4
+     - The drop along the partition's M6 straps between top M7 feeds is counted at neither level.
+     - medium
+     - Open. The partition's drop is to be measured from the V6 sites of the sparsest M7 pattern over
+       it.
+     - Not built yet (grid work)
+   * - R2-5
+     - A reset that asserts asynchronously gates the handshake outputs between clock edges.
+     - medium
+     - Reset assertion is synchronized too, so handshake outputs change only on clock edges.
+     - bench run ``test=resets``; crossings check of the sign-off run
