@@ -1,0 +1,79 @@
+# Tool commands and rules
+
+# Tools
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+THREADS ?= 8
+EQUIV_BUDGET_S ?= 1800
+
+# Versions, which every stamp holds
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
+STAMP_WORDS = $(SYNTH_VERSION) | $(PNR_VERSION) | $(EQUIV_VERSION) | threads $(THREADS)
+
+# Kit views for the reference of the equivalence check
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+# Rewrite a stamp only when its inputs' content changes
+# A step depends on its stamp, not on its inputs' dates, so a touched file redoes nothing. The stamp holds
+# the tool versions and a hash of every input listed beside FORCE.
+%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(STAMP_WORDS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+
+# Synthesize a design
+# DESIGN_RTL, DESIGN_SDC and DESIGN_MACRO_LIBS come from the level's flow/LEVEL/config.mk, and
+# tools/synth_LEVEL.tcl holds the level's own choices (lfe_partition takes synth_partition.tcl).
+SYNTH_NETLISTS = $(foreach design,$(DESIGNS),$(BUILD)/$(design)/synth/$(design).v)
+$(foreach design,$(DESIGNS),$(eval SYNTH_SCRIPTS_$(design) := tools/synth_block.tcl tools/synth_$(patsubst lfe_%,%,$(design)).tcl))
+$(SYNTH_NETLISTS): $(BUILD)/%.v: $(BUILD)/%.stamp
+	@mkdir -p $(@D)
+	SYNTH_FILES="$($(notdir $*)_RTL)" SYNTH_SDC="$($(notdir $*)_SDC)" SYNTH_MACRO_LIBS="$($(notdir $*)_MACRO_LIBS)" \
+	  SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth_$(patsubst lfe_%,%,$(notdir $*)).tcl \
+	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -E "^synth:|FLOW-040" $(@D)/synth.log
+
+# Run one layout stage
+# The stem is DESIGN/STAGE, and the stage's script is STAGE.tcl in the design's flow folder (DESIGN_FLOW).
+$(BUILD)/%.odb: $(BUILD)/%.stamp
+	@mkdir -p $(@D)/logs
+	LFE_BUILD=$(@D) $(PNR) -threads $(THREADS) -no_splash -exit $($(notdir $(@D))_FLOW)/$(notdir $*).tcl \
+	  > $(@D)/logs/$(notdir $*).log 2>&1 || { tail -n 30 $(@D)/logs/$(notdir $*).log; exit 1; }
+	@grep -E "^[a-z ]+: " $(@D)/logs/$(notdir $*).log | grep -v "generated-by" || true
+
+# Take a stage's netlist with its database
+$(BUILD)/%.v: $(BUILD)/%.odb ;
+
+# Prove a layout netlist equal to the RTL
+# The reference is the RTL without the ports that layout rewires, the job holds the listed inputs constant
+# and names every clock, and only exit 0 passes. The checker runs in the real folder, since it refuses a
+# path through a link.
+EQUIV_SCRIPTS := tools/eqcheck_job.py
+$(BUILD)/%/equiv/pass: $(BUILD)/%/equiv.stamp
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(SYNTH) ref --top $* $(foreach lib,$(KIT_SLOW_LIBS) $($*_MACRO_LIBS),--lib $(lib)) \
+	  $(foreach port,$($*_EQUIV_REMOVE),--remove-port $(port)) -o $(@D)/ref.v $($*_RTL) > $(@D)/ref.log 2>&1 \
+	  || { tail -n 20 $(@D)/ref.log; exit 1; }
+	python3 tools/eqcheck_job.py --top $* --reference $(@D)/ref.v --netlist $($*_EQUIV_NETLIST) \
+	  --stages $(BUILD)/$*/synth/stages --folder $(@D) --budget $(EQUIV_BUDGET_S) --threads $(THREADS) \
+	  $(foreach lib,$(KIT_SLOW_LIBS) $($*_MACRO_LIBS),--lib $(lib)) $(foreach clock,$($*_CLOCKS),--clock $(clock)) \
+	  $(foreach port,$($*_EQUIV_REMOVE),--remove-port $(port)) $(foreach pair,$($*_EQUIV_CONSTANTS),--constant $(pair))
+	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -E "Verdict|error" equiv.log | tail -n 5; \
+	  if [ $$status -ne 0 ]; then echo "equiv: exit $$status, not proved"; exit 1; fi
+	@echo "equiv: $* layout netlist proved equal to the RTL" | tee $@
+
+# Simulate a bench in four states
+# $(call simulate,FILE_LIST,TOP,SEED) compiles and runs at once, and exits 1 on an error or a failed
+# assertion.
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+.PHONY: FORCE
+FORCE:
