@@ -15,6 +15,15 @@ sdc = ["constraints/lfe_partition.sdc"]
 name = "shift"
 sdc = ["constraints/lfe_partition.sdc"]
 
+# Partition pins, every one registered at the edge: the top floorplan leaves each bus a whole cycle
+# of wire between a register at the inside corner and the partition's pin register
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]

@@ -1,0 +1,100 @@
+# Partition layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { set _ $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Run
+set design lfe_partition
+set build_dir $::env(LFE_BUILD)
+set netlist $build_dir/synth/$design.v
+set sdc_files {constraints/lfe_partition.sdc}
+
+# Floorplan
+# The core holds the synthesized cells and the SRAMs at 54%, and its height is 0.93 of its width, as in the
+# plan's tile. The margin to the die is a whole number of rows, sites and M4 tracks, so the SRAMs' pins at
+# the core's bottom edge lie on tracks.
+set core_utilization 0.54
+set core_aspect 0.93
+set core_margin 2.16
+set sram_master fakeram_256x128
+set sram_halo 2.0
+set arbiter_channel 18.0
+
+# Drop row pieces under 4 um
+# Every remaining piece gets a tap at each end, since the end caps are tap cells.
+set min_row_width 4.0
+
+# Routing layers
+# The partition routes up to M6, and the top's own wires run on M7 over it.
+set min_routing_layer M2
+set max_routing_layer M6
+set signal_layers $min_routing_layer-$max_routing_layer
+set clock_layers M4-$max_routing_layer
+
+# Pins
+# Every port is on the east edge, on M4, in interface groups from the bottom up. A group with a lane number
+# takes that lane's field of each bus, lane 0 from bit 0, and a group marked "-" takes whole buses.
+set pin_side right
+set pin_layers M4
+set pin_corner_keepout 2.0
+set request_lanes 2
+set pin_groups {
+  results {rsp_*} -
+  request_lane_0 {req_*} 0
+  request_lane_1 {req_*} 1
+  clock_reset {core_clk core_rst_n} -
+  table {tbl_*} -
+  scan {scan_* test_mode} -
+}
+
+# Tapcells
+# Taps every 25 um keep each cell within the kit's 30 um of one.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+
+# Space the V5 cuts
+# pdngen's default V5 arrays stand 34 nm apart, 1 nm over the deck's least spacing of 33 nm. An 80 nm
+# pitch leaves 56 nm.
+set m5_m6_cut_pitch {0.08 0.08}
+
+# Scan
+# Each plain rising-edge flop becomes the scan flop of its size. Only a reset synchronizer's flops stay
+# plain, since they keep their asynchronous reset. No chain ends on any flop inside a synchronizer.
+set scan_chains 4
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_plain_patterns {*reset_sync*}
+set scan_first_stage_patterns {*sync*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Global placement and repair
+# Repair takes no scan flops, clock gates, cells without a scan twin or fractional sizes.
+set place_density 0.62
+set place_padding 1
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# Timing report
+set report_paths 20
