@@ -1,0 +1,124 @@
+# Top layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { set _ $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Run
+set design lfe_top
+set build_dir $::env(LFE_BUILD)
+set netlist $build_dir/synth/$design.v
+set sdc_files {constraints/lfe_top_func.sdc constraints/lfe_top.sdc}
+
+# Partition views
+# The partition's abstract and slow timing view come from its own layout. TOP_PARTITION_VIEWS names another
+# folder that holds lfe_partition.lef and lfe_partition_slow.lib.
+set partition_master lfe_partition
+set partition_views [expr {[info exists ::env(TOP_PARTITION_VIEWS)] ? $::env(TOP_PARTITION_VIEWS) : "build/lfe_partition/views"}]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $partition_views/lfe_partition.lef]
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $partition_views/lfe_partition_slow.lib]
+
+# Floorplan
+# The L is a grid of partition-sized tiles with the corner tile at the origin. P0 and P1 stand up the
+# vertical arm in R0, so their east pin edges face the channel along the notch. P2 and P3 lie along the
+# horizontal arm in MY, so their pins face west, P2's towards the corner tile and P3's into the channel
+# between P2 and P3. Each entry is the partition's index, its arm, its tile along the arm, its orientation.
+# lower_channel 1 opens a second channel under the horizontal arm, the plan's remedy for overflow in the
+# channel above P2. TOP_LOWER_CHANNEL sets it for a trial run.
+set channel_width 12.0
+set lower_channel [expr {[info exists ::env(TOP_LOWER_CHANNEL)] ? $::env(TOP_LOWER_CHANNEL) : 0}]
+set partition_tiles {
+  0 vertical 2 R0
+  1 vertical 1 R0
+  2 horizontal 1 MY
+  3 horizontal 2 MY
+}
+
+# Rows
+# Rows stop row_halo short of every macro and of the notch, and pieces narrower than min_row_width are
+# dropped, since no tap fits them.
+set row_halo 2.0
+set min_row_width 4.0
+set bottom_row_keepout 0.54
+
+# Next-hop SRAMs
+# The four copies stand along the corner tile's bottom edge in two mirrored pairs. The pins of each pair
+# face a shared channel for their address registers, and the two pairs stand back to back. The channel is
+# wide enough that its rows keep 14 um inside the row halos. A strip of 40 rows below the SRAMs holds the
+# result registers next to the result pins.
+set sram_master fakeram_256x64
+set sram_orients {MY R0 MY R0}
+set sram_channel 20.0
+set sram_base 10.8
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_routing_layer M7
+
+# Pins
+# Key pins sit on both notch edges within key_reach of the inside corner, lanes 0 and 1 on the west edge
+# and lanes 2 and 3 with key_ready on the south edge. core_clk is the first pin on the west edge, at the
+# corner. Results leave on the corner tile's bottom edge, and the control, clock, reset and test ports on
+# its left edge. Pins across a horizontal edge use M3, which carries no supply straps.
+set key_reach 60.0
+set key_corner_offset 1.0
+set key_west_layer M4
+set key_south_layer M3
+set key_west_lanes {0 1}
+set result_layer M3
+set result_edge_margin 2.0
+set control_layer M4
+set control_edge_margin 2.0
+set control_groups {
+  control {ctl_*}
+  management {mgmt_clk mgmt_rst_n}
+  core_reset {core_rst_n}
+  test {scan_en test_mode scan_in* scan_out*}
+}
+
+# Tapcells
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+# The corner tile and the channels carry the partition's rails and M5 and M6 straps. M7 straps run over
+# the whole L at a wide pitch, so that top buses over the partitions keep most M7 tracks, and join the
+# partitions' M6 pins by V6. M8 and M9 form a dense mesh under the bumps. The first M5 straps stand clear
+# of the left edge's M4 pins, which would block their vias down to the rails.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 2.7}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.096 pitch 20.16 offset 4.0}
+set m8_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set m9_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.0}
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+set sram_grid_halo 1.0
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Global placement and repair
+set place_density 0.55
+set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# Global route
+# The inside corner is the crossing of the channel along the notch with the channel above P2, from the
+# corner tile's top right corner out to corner_window along each channel.
+set layer_adjustment 0.25
+set channel_m2_adjustment 1.0
+set corner_window 72.0
+set m2_stub_length 10.0
+
+# Timing report
+set report_paths 20
