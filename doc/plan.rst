@@ -118,6 +118,58 @@ partition ``tbl_`` ports             config, partitions              row access,
                                                                      engine
 ===================================  ==============================  ======================================
 
+Control crossing
+~~~~~~~~~~~~~~~~
+
+The control port (``lfe_mgmt_port``, on ``mgmt_clk``) reaches ``lfe_config`` (on ``core_clk``) through a
+four-phase handshake. Each signal of the crossing comes straight from a register with no gate behind it, and
+each side passes the other side's handshake level through its own ``lfe_sync`` before it uses it. The
+request's data and the result are held stable while the handshake level that qualifies them is high, so
+they cross without synchronizers.
+
+=============================================  ==============  ==============================================
+Signal                                         From, to        Meaning
+=============================================  ==============  ==============================================
+``cross_request``                              port, config    a request is waiting
+``cross_write``, ``cross_address``,            port, config    the request, stable from one ``mgmt_clk``
+``cross_wdata``                                                cycle before ``cross_request`` rises until it
+                                                               falls
+``cross_ack``                                  config, port    the request is done
+``cross_error``, ``cross_rdata``               config, port    the result, stable from the edge at which
+                                                               ``cross_ack`` rises until it falls
+=============================================  ==============  ==============================================
+
+A request takes these steps:
+
+1. The port loads the request's data and raises ``cross_request`` one ``mgmt_clk`` cycle later.
+2. ``lfe_config`` sees the synchronized request high, captures the data and executes the request.
+3. When the operation has ended, ``lfe_config`` loads ``cross_error`` and ``cross_rdata`` and raises
+   ``cross_ack`` at the same edge.
+4. The port sees the synchronized acknowledge high, captures ``cross_error`` and ``cross_rdata``, completes
+   the host's request and drops ``cross_request``.
+5. ``lfe_config`` sees the request low and drops ``cross_ack``. The port starts no new crossing until it
+   has seen ``cross_ack`` low.
+
+``lfe_config`` must keep these rules:
+
+* It must hold ``cross_ack`` low while its ``core_reset_n`` is asserted. ``cross_ack`` is a register with a
+  synchronous reset.
+* It raises ``cross_ack`` only while its synchronized request is high and no control operation is in
+  progress, and holds it until it sees the request low. An operation whose request is low when it ends
+  (after a management reset) ends without an acknowledge.
+* ``cross_error`` and ``cross_rdata`` have no reset and are loaded only while ``cross_ack`` is low, so a core
+  reset that drops ``cross_ack`` cannot change them while the port may still capture them.
+* Every address below ``0x0010`` is answered at once, without an error and with no effect.
+
+The port sees the core reset through a synchronizer. While it sees it, a request that needs the core
+completes at once with ``ctl_err``. A crossing in progress then ends. The port completes the host's
+request with ``ctl_err``, drops ``cross_request`` and waits for ``cross_ack`` to be low. After either reset
+the port's first crossing is a flush, a read of ``0x0000``, which it sends as soon as the reset ends and the
+acknowledge is low. A host's request that needs the core waits until the flush's acknowledge has risen and
+fallen. An operation that was still running in the core when the management side was reset ends there.
+If the flush is already waiting by then, that acknowledge answers the flush, so it is never taken for a
+later request.
+
 Memories
 --------
 
