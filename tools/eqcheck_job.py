@@ -2,6 +2,7 @@
 """Equivalence job writer."""
 
 import argparse
+import fnmatch
 import os
 import re
 import shutil
@@ -24,6 +25,29 @@ def remove_ports(text, ports):
     return text
 
 
+def hold_pins(text, holds):
+    """Tie the named pins of every instance of the matching cells to a constant."""
+    for hold in holds:
+        target, value = hold.split("=")
+        cell, pin = target.split("/")
+        cell_pattern = re.compile(fnmatch.translate(cell))
+        pin_pattern = re.compile(r"\." + re.escape(pin) + r"\s*\([^()]*\)")
+        count = 0
+
+        def tie(match):
+            nonlocal count
+            if not cell_pattern.match(match.group(1)):
+                return match.group(0)
+            count += 1
+            return pin_pattern.sub(f".{pin}(1'b{int(value)})", match.group(0))
+
+        text = re.sub(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(.*?\);", tie, text, flags=re.MULTILINE | re.DOTALL)
+        if count == 0:
+            sys.exit(f"eqcheck job: no instance of {cell} to hold {pin} on")
+        print(f"eqcheck job: held {pin} at {value} on {count} instances of {cell}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -35,6 +59,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
+    parser.add_argument("--hold-pin", action="append", default=[])
     parser.add_argument("--ignore-cell", action="append", default=[])
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, default=8)
@@ -54,12 +79,14 @@ def main():
     boxes = os.path.realpath(args.reference) + ".boxes"
     shutil.copyfile(boxes, os.path.join(inputs, "ref.v.boxes"))
 
-    # Copy the netlist without the removed ports
+    # Copy the netlist without the removed ports and with the held pins tied
     with open(os.path.realpath(args.netlist)) as source:
         netlist = source.read()
-    with open(os.path.join(inputs, "net.v"), "w") as target:
-        target.write(remove_ports(netlist, args.remove_port))
+    netlist = remove_ports(netlist, args.remove_port)
     print(f"eqcheck job: removed {', '.join(args.remove_port) or 'no ports'} from the netlist")
+    netlist = hold_pins(netlist, args.hold_pin)
+    with open(os.path.join(inputs, "net.v"), "w") as target:
+        target.write(netlist)
 
     # Copy the synthesis stages as hints
     shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))

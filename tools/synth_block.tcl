@@ -1,8 +1,8 @@
 # Block synthesis
 
 # Read the run's settings
-# The level's script sets top, slvt_limit_pct and extra_dont_use. The make rule gives the sources,
-# constraints, macro views, output folder and thread count.
+# The level's script sets top, slvt_limit_pct, extra_dont_use, black_boxes and kept_cells. The make rule
+# gives the sources, constraints, macro views, output folder and thread count.
 set sources $::env(SYNTH_FILES)
 set constraints $::env(SYNTH_SDC)
 set macro_libs $::env(SYNTH_MACRO_LIBS)
@@ -35,6 +35,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the design
+# A black box keeps its RTL ports, and its Liberty view among the macro views times it.
+foreach box $black_boxes {
+  read_rtl -blackbox $box
+}
 read_rtl -top $top {*}$sources
 foreach sdc $constraints {
   read_sdc -read_dir /opt/signoff $sdc
@@ -48,6 +52,16 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
+# Keep the level's own instantiated cells
+foreach pattern $kept_cells {
+  set cells [get_cells -hierarchical -quiet $pattern]
+  if {![llength $cells]} {
+    error "synth: no cell matches $pattern"
+  }
+  set_dont_touch $cells
+  puts "synth: [llength $cells] cells kept as $pattern"
+}
+
 # Build, with the inner stages that guide the equivalence check
 synthesize -stages $out/stages
 
@@ -57,10 +71,21 @@ write_register_record -flat $out/reports/registers.tsv
 report_results > $out/reports/results.rpt
 report_cell_usage -flat > $out/reports/cell_usage.rpt
 report_checks -path_count 20 > $out/reports/timing.rpt
-write_cell_counts -netlist $out/$top.v -top $top -macro_lib $macro_libs $out/reports/cell_counts.txt
+write_cell_counts -netlist $out/$top.v -top $top {*}[concat {*}[lmap lib $macro_libs { list -macro_lib $lib }]] \
+  $out/reports/cell_counts.txt
+
+# Name the macros by their Liberty cells
+set macro_names {}
+foreach lib $macro_libs {
+  set handle [open $lib]
+  foreach {match name} [regexp -all -inline {\ycell\s*\(\s*"?(\w+)"?\s*\)} [read $handle]] {
+    lappend macro_names $name
+  }
+  close $handle
+}
+puts "synth: macros [lsort -unique $macro_names]"
 
 # Count the standard cells and their Vt
-set macro_names [lmap lib $macro_libs { file rootname [file tail $lib] }]
 set cells 0
 set slvt 0
 set cell_area 0.0

@@ -6,5 +6,7 @@
 set top lfe_partition
 set slvt_limit_pct 28
 set extra_dont_use {DFFASRHQNx1_*}
+set black_boxes {}
+set kept_cells {}
 
 source [file join [file dirname [info script]] synth_block.tcl]

@@ -50,9 +50,24 @@ $(BUILD)/%.odb: $(BUILD)/%.stamp
 # Take a stage's netlist with its database
 $(BUILD)/%.v: $(BUILD)/%.odb ;
 
+# Write a level's views for the level above
+# The level's views.tcl writes one view a session, named by LFE_VIEW: the abstract, then each corner's
+# timing view, since a session with several corners loaded gives every view the slow corner's clock to
+# output. DESIGN_VIEWS lists the views in order.
+$(BUILD)/%/views/views.done: $(BUILD)/%/views.stamp
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	@rm -f $@
+	@for view in $($*_VIEWS); do \
+	  echo "LFE_BUILD=$(BUILD)/$* LFE_VIEW=$$view $(PNR) -threads $(THREADS) -no_splash -exit $($*_FLOW)/views.tcl"; \
+	  LFE_BUILD=$(BUILD)/$* LFE_VIEW=$$view $(PNR) -threads $(THREADS) -no_splash -exit $($*_FLOW)/views.tcl \
+	    > $(BUILD)/$*/logs/views_$$view.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/views_$$view.log; exit 1; }; \
+	  grep "^views: " $(BUILD)/$*/logs/views_$$view.log; \
+	done
+	@touch $@
+
 # Prove a layout netlist equal to the RTL
-# The reference is the RTL without the ports that layout rewires, the job holds the listed inputs constant
-# and names every clock, and only exit 0 passes. The checker runs in the real folder, since it refuses a
+# The reference is the RTL without the ports that layout rewires, the job holds the listed inputs and cell
+# pins constant and names every clock, and only exit 0 passes. The checker runs in the real folder, since it refuses a
 # path through a link.
 EQUIV_SCRIPTS := tools/eqcheck_job.py
 $(BUILD)/%/equiv/pass: $(BUILD)/%/equiv.stamp
@@ -64,7 +79,8 @@ $(BUILD)/%/equiv/pass: $(BUILD)/%/equiv.stamp
 	python3 tools/eqcheck_job.py --top $* --reference $(@D)/ref.v --netlist $($*_EQUIV_NETLIST) \
 	  --stages $(BUILD)/$*/synth/stages --folder $(@D) --budget $(EQUIV_BUDGET_S) --threads $(THREADS) \
 	  $(foreach lib,$(KIT_SLOW_LIBS) $($*_MACRO_LIBS),--lib $(lib)) $(foreach clock,$($*_CLOCKS),--clock $(clock)) \
-	  $(foreach port,$($*_EQUIV_REMOVE),--remove-port $(port)) $(foreach pair,$($*_EQUIV_CONSTANTS),--constant $(pair))
+	  $(foreach port,$($*_EQUIV_REMOVE),--remove-port $(port)) $(foreach pair,$($*_EQUIV_CONSTANTS),--constant $(pair)) \
+	  $(foreach pin,$($*_EQUIV_HOLD_PINS),--hold-pin '$(pin)')
 	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  grep -E "Verdict|error" equiv.log | tail -n 5; \
 	  if [ $$status -ne 0 ]; then echo "equiv: exit $$status, not proved"; exit 1; fi
