@@ -42,7 +42,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The flow writes the partition's timing views with LFE_VIEW set, and leaves the driving cell out then,
+# since the view would count it into every arc from an input and the top drives the pins itself.
+if {![info exists ::env(LFE_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Count port budgets from the mean register clock arrival
@@ -80,9 +84,16 @@ set_output_delay {*}$outside -min 0 $table_out
 set_input_delay {*}$outside -max $budget [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
-# Scan
-set scan_in [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $budget $scan_in
-set_input_delay {*}$outside -min 0 $scan_in
+# Give the scan inputs 70% of the period
+# scan_en and scan_in come from the test pins on the corner tile's left edge. The top may take 45% of the
+# period (529 ps) outside its own pins, and the wire from there to the far partition (P0) takes about
+# 260 ps more, so about 790 ps, or 67%, pass before the partition pin. Each input meets one register
+# inside, the scan enable register or the first flop of its chain, in the 353 ps left at 70%.
+set scan_budget [expr {0.70 * $period}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+
+# Scan outputs
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

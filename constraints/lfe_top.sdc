@@ -124,24 +124,24 @@ proc reached_pins {objects clock} {
 set core_inputs [concat $key_inputs [get_ports {res_ready scan_en core_rst_n}] $core_scan_in]
 set mgmt_inputs [concat $control_inputs [get_ports {scan_en mgmt_rst_n scan_in[16]}]]
 set core_inputs_into_mgmt [reached_pins $core_inputs mgmt_clk]
-set mgmt_inputs_into_core [reached_pins $mgmt_inputs core_clk]
 
 # Bound the management inputs into core_clk
-# The two clocks have no fixed phase, so an input timed on mgmt_clk meets the core flops at no known edge.
-# Each such path is bounded by one mgmt_clk period from its delay, as if the flops were on mgmt_clk. Hold
-# has no meaning across the clocks.
+# The two clocks have no fixed phase, so an input timed on mgmt_clk meets the core flops and clock gates at
+# no known edge. Each such path is bounded by one mgmt_clk period from its delay, as if its end were on
+# mgmt_clk. The bound names the capturing clock, not the register pins, so that it covers the clock gates'
+# enables too, which are no register pins. Hold has no meaning across the clocks.
 set_max_delay $mgmt_period -ignore_clock_latency -from [get_clocks mgmt_clk] -through $mgmt_inputs \
-  -to $mgmt_inputs_into_core
-set_false_path -hold -from [get_clocks mgmt_clk] -through $mgmt_inputs -to $mgmt_inputs_into_core
+  -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -through $mgmt_inputs -to [get_clocks core_clk]
 
 # Bound the core inputs into mgmt_clk
-# As above, the other way, by one core_clk period. Such paths appear once scan flops on mgmt_clk take
-# scan_en, and in shift through the reset bypass.
+# As above, the other way, by one core_clk period from the input's delay. Such paths appear once scan flops
+# on mgmt_clk take scan_en, and in shift through the reset bypass, which takes core_rst_n to the management
+# side's synchronizer of the core reset.
 if {[llength $core_inputs_into_mgmt]} {
   # Bound the core inputs that reach management flops
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -through $core_inputs \
-    -to $core_inputs_into_mgmt
-  set_false_path -hold -from [get_clocks core_clk] -through $core_inputs -to $core_inputs_into_mgmt
+  set_max_delay $core_period -ignore_clock_latency -from $core_inputs -to $core_inputs_into_mgmt
+  set_false_path -hold -from $core_inputs -to $core_inputs_into_mgmt
 }
 
 # Find the data pins that the other clock's registers reach

@@ -382,8 +382,16 @@ Test
 
 In test mode (``test_mode`` high) the reset synchronizers are bypassed and the reset pins drive the
 logic directly. With ``scan_en`` high every flip-flop except the reset synchronizers' shifts one place
-along its chain on each rising edge of its clock. Chain ``k`` for ``k`` from 0 to 15 runs from
-``scan_in[k]`` through chain ``k mod 4`` of partition ``k / 4`` and then through part of the top's
-``core_clk`` flip-flops to ``scan_out[k]``. Chain 16 holds the ``mgmt_clk`` flip-flops. A scan flip-flop
-of the kit has an inverting output, so a chain may invert. The lengths, order and inversion of the
-chains are given by the layout's scan report.
+along its chain on each rising edge of its clock, the partitions' flip-flops one cycle late as below.
+Chain ``k`` for ``k`` from 0 to 15 runs from ``scan_in[k]`` through chain ``k mod 4`` of partition
+``k / 4`` and then through part of the top's ``core_clk`` flip-flops to ``scan_out[k]``. Chain 16 holds
+the ``mgmt_clk`` flip-flops. A scan flip-flop of the kit has an inverting output, so a chain may invert.
+The lengths, order and inversion of the chains are given by the layout's scan report.
+
+Each partition registers ``scan_en`` once at its edge, so ``scan_en`` reaches the partitions' flip-flops
+one ``core_clk`` cycle later than the top's. A partition flip-flop shifts at a rising edge of ``core_clk``
+when ``scan_en`` was high at the edge before, and a top flip-flop when ``scan_en`` is high at that edge.
+You must therefore raise ``scan_en`` one cycle before the first shift and hold it for one cycle after the
+last, and expect the partition part of chains 0 to 15 to shift and capture one edge later than their top
+part. The register that carries ``scan_en`` in each partition is on no chain. Chain 16 lies wholly in the
+top and is not delayed.

@@ -250,10 +250,12 @@ def main():
     above = [layer for layer in supply_layers if int(layer[1:]) > 6]
     check.hold(not above, f"supply wires on {' '.join(sorted(supply_layers))}, none above M6")
 
-    # Hold the plain flops to the reset synchronizers
+    # Hold the plain flops to the reset synchronizers and the scan enable register
     plain = sorted(name for name, item in components.items() if re.match(r"(DFF|DHL|DLL)", item[0]))
-    stray = [name for name in plain if not fits(name, settings["scan_plain_patterns"].split())]
-    check.hold(not stray, f"{len(plain)} plain flops, {len(stray)} outside a reset synchronizer{' such as ' + stray[0] if stray else ''}")
+    allowed = settings["scan_plain_patterns"].split() + [settings["scan_enable_register"]]
+    stray = [name for name in plain if not fits(name.replace("\\", ""), allowed)]
+    check.hold(not stray, f"{len(plain)} plain flops, {len(stray)} neither in a reset synchronizer nor the scan enable register"
+               f"{' such as ' + stray[0] if stray else ''}")
 
     # Trace the scan chains
     by_pin = {}

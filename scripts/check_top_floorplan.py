@@ -46,7 +46,7 @@ def read_partition_lef(path, master):
         if re.search(r"USE (POWER|GROUND)", pin.group(2)):
             continue
         pins[pin.group(1)] = [tuple(float(value) for value in rect.groups())
-                              for rect in re.finditer(r"RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))]
+                              for rect in re.finditer(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", pin.group(2))]
     return width, height, pins
 
 

@@ -34,7 +34,7 @@ workload = "test=virus"
 macro_mw.fakeram_256x128 = 0.78
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
 # Buffer the ports and repair slew, load and fanout
-# scan_en reaches every scan flop and clock gate, so it gets its buffer tree here.
+# The scan enable register reaches every scan flop and clock gate, so its output gets a buffer tree here.
 estimate_parasitics -placement
 buffer_ports
 repair_design

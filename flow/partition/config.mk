@@ -12,9 +12,14 @@ lfe_partition_STAGES := 1_floorplan 2_pins 3_tapcell 4_power_grid 5_scan_swap 6_
   8_detail_place
 lfe_partition_SETTINGS := flow/partition/settings.tcl flow/partition/common.tcl $(lfe_partition_SDC)
 
+# Views for the top, from the last stage: the abstract, then a timing view for each corner
+lfe_partition_VIEWS := abstract slow typical fast
+
 # Equivalence of the last stage's netlist
-# Layout rewires scan_out, and scan_en selects the scan path, so the proof leaves scan_out out and holds
-# scan_en at 0.
+# Layout rewires scan_out, so the proof leaves it out. It holds scan_en at 0, and the SE pin of every scan
+# flop too, since those take the scan enable register, whose value at power-up is free. The register itself,
+# and the clock gates' test enable behind it, are compared as in the RTL.
 lfe_partition_EQUIV_NETLIST := $(BUILD)/lfe_partition/8_detail_place.v
 lfe_partition_EQUIV_REMOVE := scan_out
 lfe_partition_EQUIV_CONSTANTS := scan_en=0
+lfe_partition_EQUIV_HOLD_PINS := SDFH*/SE=0

@@ -5,14 +5,22 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { set _ $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set macro_lefs [list $platform_dir/lef/fakeram_256x128.lef]
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-  }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib]
+
+# Cell views of each corner
+# The kit has two fast views of the simple RVT cells. The first by date matches the other groups.
+set corner_libs {}
+foreach {corner code} {slow SS typical TT fast FF} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib.gz]] 0]
+    }
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+  }
+  dict set corner_libs $corner $libs
+}
+set slow_libs [dict get $corner_libs slow]
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -78,8 +86,9 @@ set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
 set m5_m6_cut_pitch {0.08 0.08}
 
 # Scan
-# Each plain rising-edge flop becomes the scan flop of its size. Only a reset synchronizer's flops stay
-# plain, since they keep their asynchronous reset. No chain ends on any flop inside a synchronizer.
+# Each plain rising-edge flop becomes the scan flop of its size. A reset synchronizer's flops stay plain,
+# since they keep their asynchronous reset, and so does the scan enable register, which drives every SE pin
+# and stays off the chains. No chain ends on any flop inside a synchronizer.
 set scan_chains 4
 set scan_map {
   DFFHQNx1 SDFHx1
@@ -87,6 +96,7 @@ set scan_map {
   DFFHQNx3 SDFHx3
 }
 set scan_plain_patterns {*reset_sync*}
+set scan_enable_register {scan_enable*}
 set scan_first_stage_patterns {*sync*}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
@@ -98,3 +108,7 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
 # Timing report
 set report_paths 20
+
+# Views for the top
+set views_dir $build_dir/views
+set view_corners {slow typical fast}

@@ -77,6 +77,25 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
 puts [format "floorplan: notch %.3f %.3f to %.3f %.3f blocked for placement and on %s" \
   $notch_x $notch_y $die_width $die_height [join $layers " "]]
 
+# Keep the logic out of the channels
+# The channels carry the partition buses. Soft blockages over them keep global placement to the corner tile,
+# and still let repair put the buses' buffers in the channels' rows.
+lassign [lmap inst $partitions { $inst getBBox }] p0 p1 p2 p3
+set die_box [$block getDieArea]
+set channels [list \
+  [list [$p1 xMax] 0 [$p2 xMin] [$die_box yMax]] \
+  [list 0 [$p2 yMax] [$p1 xMax] [$p1 yMin]] \
+  [list [$p2 xMin] [$p2 yMax] [$die_box xMax] [$p1 yMin]] \
+  [list 0 [$p1 yMax] [$p1 xMax] [$p0 yMin]] \
+  [list [$p2 xMax] [$p2 yMin] [$p3 xMin] [$p2 yMax]]]
+if {[$p2 yMin] > 0} {
+  lappend channels [list [$p2 xMin] 0 [$die_box xMax] [$p2 yMin]]
+}
+foreach channel $channels {
+  [odb::dbBlockage_create $block {*}$channel] setSoft
+}
+puts "floorplan: [llength $channels] channels kept free of logic by soft blockages"
+
 # Cut the rows at the notch
 # Rows end row_halo short of the notch, as they do at a macro, so no rail runs along its edge.
 set halo [to_dbu $row_halo]

@@ -29,6 +29,18 @@ foreach channel $channels {
     -adjustment $channel_m2_adjustment
 }
 
+# Take M2 out along the partitions' edges too
+# A row of gcells that straddles a partition's edge keeps its M2 tracks otherwise, so buses could run along
+# the edge on M2. The partitions block M2 inside, so the band takes nothing else away.
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set band [list [expr {max([to_microns [$box xMin]] - $partition_edge_band, [to_microns [$die xMin]])}] \
+    [expr {max([to_microns [$box yMin]] - $partition_edge_band, [to_microns [$die yMin]])}] \
+    [expr {min([to_microns [$box xMax]] + $partition_edge_band, [to_microns [$die xMax]])}] \
+    [expr {min([to_microns [$box yMax]] + $partition_edge_band, [to_microns [$die yMax]])}]]
+  set_global_routing_region_adjustment $band -layer M2 -adjustment $channel_m2_adjustment
+}
+
 # Route globally
 # The route goes on past overflow, so that the report shows where the channels run out of tracks. The
 # router writes the report only when some gcell is over capacity.

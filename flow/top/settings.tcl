@@ -109,7 +109,8 @@ set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 
 # Global placement and repair
-set place_density 0.55
+# The top's cells fill about half of the corner tile's rows, since the channels take none.
+set place_density 0.62
 set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
 # Global route
@@ -117,6 +118,7 @@ set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 # corner tile's top right corner out to corner_window along each channel.
 set layer_adjustment 0.25
 set channel_m2_adjustment 1.0
+set partition_edge_band 1.2
 set corner_window 72.0
 set m2_stub_length 10.0
 

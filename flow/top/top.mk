@@ -1,25 +1,13 @@
 # Top layout targets
 
 TOP := $(BUILD)/lfe_top
-export TOP_PARTITION_VIEWS ?= $(BUILD)/lfe_partition/views
-
-# Top design
-lfe_top_RTL := $(call design_files,designs/lfe_top.json)
-lfe_top_SDC := constraints/lfe_top_func.sdc constraints/lfe_top.sdc
-lfe_top_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-  $(TOP_PARTITION_VIEWS)/lfe_partition_slow.lib
-lfe_top_FLOW := flow/top
-lfe_top_CLOCKS := core_clk mgmt_clk
-
-TOP_SETTINGS := flow/top/settings.tcl flow/top/common.tcl $(lfe_top_SDC)
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/lfe_partition.lef $(TOP_PARTITION_VIEWS)/lfe_partition_slow.lib
-TOP_STAGES := 1_floorplan 2_pins 3_tapcell 4_power_grid 5_place 6_global_route
 
 .PHONY: synth-top floorplan-top place-top route-top check-top early-top flow-top clean-top
 
 # Top synthesis
 synth-top: $(TOP)/synth/lfe_top.v
-$(TOP)/synth/lfe_top.stamp: $(lfe_top_RTL) $(lfe_top_SDC) tools/synth_block.tcl
+$(TOP)/synth/lfe_top.stamp: $(lfe_top_RTL) $(lfe_top_SDC) $(lfe_top_MACRO_LIBS) $(SYNTH_SCRIPTS_lfe_top)
 
 # Top floorplan: outline, partitions, next-hop SRAMs, notch, pins, taps and power grid
 floorplan-top: $(TOP)/4_power_grid.odb
@@ -35,7 +23,7 @@ $(TOP)/5_place.stamp: $(TOP)/4_power_grid.odb
 $(TOP)/6_global_route.stamp: $(TOP)/5_place.odb
 
 # Hash each stage's script and the shared settings
-$(foreach stage,$(TOP_STAGES),$(eval $(TOP)/$(stage).stamp: flow/top/$(stage).tcl $(TOP_SETTINGS)))
+$(foreach stage,$(lfe_top_STAGES),$(eval $(TOP)/$(stage).stamp: $(lfe_top_FLOW)/$(stage).tcl $(lfe_top_SETTINGS)))
 
 # Top checks
 check-top: $(TOP)/6_global_route.odb
