@@ -285,7 +285,7 @@ lookups go on, and flips the directory entry when the copy is complete.
 Occupancy and decision
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a credit counter of ``QUEUE_DEPTH`` credits (16). A key takes a credit of its bank at the
+Each bank has a credit counter of ``QUEUE_DEPTH`` credits (24). A key takes a credit of its bank at the
 third rising edge after the edge that transferred its beat, when the beat does not wait, and gives it
 back when its bank queue entry is freed. ``OCCUPANCY[b]`` is the number of credits in use.
 

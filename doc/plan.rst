@@ -194,6 +194,24 @@ because a handshake output that changes between clock edges could reach the neig
 its setup window. Every other flip-flop has a synchronous reset or none, since no scan flip-flop of the
 kit has an asynchronous reset.
 
+Sizing
+------
+
+``QUEUE_DEPTH`` (8 to 24) sets the depth of every bank queue and the credits of its bank. The placed
+standard cells of the four partitions and the top, without taps, were counted at the first placement
+of each level (runs r01 and r03, the top on stand-ins for its three control units):
+
+=============  =======================  =================  ===================
+QUEUE_DEPTH    Partition, synth/placed  Top, placed        Total placed
+=============  =======================  =================  ===================
+16             11,533 / 12,940          38,282             90,042
+20             13,656 / 15,308          38,259             99,491
+24             15,515 / 17,289          38,276             107,432
+=============  =======================  =================  ===================
+
+Every depth in the range leaves the total under 118,000, so ``QUEUE_DEPTH`` is 24, the nearest. The
+clock trees and hold repair add cells later, which these counts leave out.
+
 Floorplan, clock tree and power grid
 ------------------------------------
 
