@@ -34,10 +34,10 @@ set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $partition_views/
 # vertical arm in R0, so their east pin edges face the channel along the notch. P2 and P3 lie along the
 # horizontal arm in MY, so their pins face west, P2's towards the corner tile and P3's into the channel
 # between P2 and P3. Each entry is the partition's index, its arm, its tile along the arm, its orientation.
-# lower_channel 1 opens a second channel under the horizontal arm, the plan's remedy for overflow in the
-# channel above P2. TOP_LOWER_CHANNEL sets it for a trial run.
+# The second channel under the horizontal arm is open, because the first floorplan overflowed by 577
+# tracks in the channel above P2 (run r03). TOP_LOWER_CHANNEL=0 draws the first floorplan again.
 set channel_width 12.0
-set lower_channel [expr {[info exists ::env(TOP_LOWER_CHANNEL)] ? $::env(TOP_LOWER_CHANNEL) : 0}]
+set lower_channel [expr {[info exists ::env(TOP_LOWER_CHANNEL)] ? $::env(TOP_LOWER_CHANNEL) : 1}]
 set partition_tiles {
   0 vertical 2 R0
   1 vertical 1 R0

@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner with 5%
+OCV and 10% on the SRAMs. Until the clock tree is built, clocks are ideal and hold is an estimate.
+Figures through the SRAMs, whose Liberty views are typical only, are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level and commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area
+   * - r01
+     - partition, f87d361
+     - detailed placement
+     - +85.7
+     - 0
+     - +9.8
+     - not routed
+     - not run
+     - core 123.1 x 114.5 um, 12,975 cells
+   * - r02
+     - top on stand-ins, 3c72fc3
+     - global route
+     - -81.3 (first), -84.7 (second channel)
+     - -634.8, -726.6
+     - not run
+     - 1,779 H 276 V (first), 5 (second)
+     - not run
+     - 444.0 x 413.4 um box
+   * - r03
+     - top, 48f33d4, control on stand-ins
+     - global route
+     - +70.7 (first), +101.8 (second channel)
+     - 0, 0
+     - +33.1, +35.0
+     - 717 H 87 V (first), 10 H 13 V (second)
+     - not run
+     - 406.3 x 392.0 um box (second), 38,282 cells
