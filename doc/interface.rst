@@ -216,7 +216,8 @@ Code   State        Meaning
 =====  ===========  ==========================================================================
 0      free         holds no group; the rebalancer may pick it as a move target
 1      reserved     held by software, which may write its rows by slot
-2      mapped       a valid directory entry names it
+2      mapped       a valid directory entry names it, or keys that read it before a flip or a
+                    directory write are still in flight
 3      move target  a move is copying a group into it
 =====  ===========  ==========================================================================
 
@@ -233,11 +234,14 @@ Directory writes
 
 A write of ``DIRECTORY[e]`` with bit 31 set maps entry ``e`` to the written bank and slot. It is
 accepted when the slot is reserved, or is the slot that entry ``e`` already maps. The slot then becomes
-mapped, and the slot that entry ``e`` mapped before, if another, becomes reserved, so that software can
-free it once the keys that used it have returned. A write with bit 31 clear unmaps entry ``e``, and its
-slot becomes reserved. Any other write fails, so that two valid entries never name one slot. A write
-that names the moving entry, the move's source slot or its target slot cancels a move that has not
-flipped (see Group move) before it takes effect. A read returns the entry as the lookups see it.
+mapped. A write with bit 31 clear unmaps entry ``e``, and an unmap of an entry that is not valid is
+accepted and changes nothing. When an accepted write leaves the slot that entry ``e`` mapped before
+named by no entry, that slot stays mapped until every key whose reorder slot was allocated before the
+write has returned its result. It then becomes reserved, and only then is the write acknowledged, so
+such a write can wait as long as ``res_ready`` stays low. Any other write fails, so that two valid
+entries never name one slot. An accepted write of the moving entry cancels a move that has not flipped
+(see Group move) before it takes effect, and a failed write has no effect on the move. A read returns
+the entry as the lookups see it.
 
 Table rows
 ~~~~~~~~~~
@@ -305,14 +309,21 @@ no longer holds.
 Copy and flip
 ~~~~~~~~~~~~~
 
-A move starts by setting its target slot to move target. It then copies the 32 rows. A row is read in a
-cycle in which the source bank serves no lookup, and written in one in which the target bank serves
-none. A row that has waited 32 cycles takes the next cycle, so a move ends under full load. Each row
-has a dirty bit, set when the row is copied and set again by a control write to that row of the moving
-group, which goes to the source slot. Dirty rows are copied again. The flip waits until no row is dirty
-and the last target write is done. It then writes the entry with the target bank and slot, sets the
-target slot mapped, and the source slot stays mapped by nobody until every key allocated before the
-flip has returned, when it becomes free.
+A move starts by setting its target slot to move target. It then copies the 32 rows, one at a time. A
+row is read in a cycle in which the source bank serves no lookup, and written in one in which the
+target bank serves none. A row that has waited 32 cycles takes the next cycle, so a move ends under
+full load unless control writes keep changing its rows.
+
+Each row has a dirty bit. All 32 are set when the move starts. A row's bit is cleared when the copy
+engine's read of the row is sent to the source, and set again by a control write to that row of the
+moving group, which goes to the source slot. Dirty rows are copied again. A control row write is
+translated, marked and sent to its partition as one operation that neither a copy access nor the flip
+can interrupt, so it goes whole to the source before the flip or whole to the target after it.
+
+The flip waits until no row is dirty, no copy read is in flight, no copied row waits to be written and
+the last target write is done. It then writes the entry with the target bank and slot and sets the
+target slot mapped. The source slot stays mapped, named by no entry, until every key allocated before
+the flip has returned its result, and then becomes free.
 
 ``MOVE_STATUS`` holds: bit 0 a move is running, bit 1 a decision waits, bits 13:8 the entry, bits 19:16
 the source bank, bits 22:20 the source slot, bits 27:24 the target bank, bits 30:28 the target slot.
@@ -320,10 +331,15 @@ the source bank, bits 22:20 the source slot, bits 27:24 the target bank, bits 30
 Cancelling
 ~~~~~~~~~~
 
-A directory write that names the moving entry, the source slot or the target slot, and arrives before
-the flip, cancels the move. The target slot becomes free again and the entry keeps its source. After the
-flip such a write takes effect as usual, and the old slot still becomes free only after the keys
-allocated before the flip have returned.
+An accepted write of the moving entry's ``DIRECTORY`` word that arrives before the flip cancels the
+move, and then takes effect. A rewrite of the entry with its own bank and slot is enough. Writes that
+would map another entry to the source or the target slot fail, because the source is mapped and the
+target is a move target, and a failed write has no effect on the move. After a cancel the target slot
+stays a move target until the copy access in flight, if any, has ended, and then becomes free. A
+waiting decision is not cancelled, but it is checked again before it starts.
+
+After the flip such a write takes effect as usual. The old source slot still becomes free only after
+the keys allocated before the flip have returned.
 
 Resets in operation
 -------------------
@@ -367,8 +383,16 @@ Directory write and lookups in flight             A key uses the entry that it r
                                                   write's acknowledge use the new entry
 Row write by entry to the moving group            Goes to the source slot and sets the row dirty;
                                                   the flip waits for the recopy
-Directory write naming the moving entry or a      Cancels an unflipped move, then takes effect
-slot of the move
+Accepted write of the moving entry                Cancels an unflipped move, then takes effect
+Directory write mapping a move's source or        Fails, and has no effect on the move
+target slot
+Directory write that unmaps a slot while keys     The old slot stays mapped, and the write is
+that read it are in flight                        acknowledged after those keys have returned
+Row write by entry in the cycle of a flip         Goes to the slot that the entry names when
+                                                  word 3 is translated; a write to the source
+                                                  before the flip marks the row dirty, so the
+                                                  flip waits for its copy
+Cancel while a copy access is in flight           The target becomes free when the access ends
 Row write by slot to a mapped or target slot      Fails
 Two entries mapped to one slot                    The second write fails
 Next-hop write and retirement                     Takes one retirement cycle, after at most 32
