@@ -297,14 +297,17 @@ With ``REBALANCE.enable`` set, the decision logic picks:
 
 * the source bank: the bank with the highest occupancy, when it is above ``threshold``; the lowest
   bank number wins a tie,
-* the entry: the lowest-numbered valid entry that maps a slot of the source bank,
+* the entry: the lowest-numbered valid entry that maps a slot of the source bank, other than the entry
+  of a move that is copying or being cancelled,
 * the target: the bank with the lowest occupancy that has a free slot and whose occupancy is below
   ``threshold - margin``; the lowest bank number wins a tie, and the lowest free slot in it is used.
 
 It registers a decision within 7 cycles of the credit change that made it possible, whether or not a
-move is running (``DECISION_TIME``). One decision waits while a move runs. Before a waiting decision
-starts, it is checked again against the current occupancy, slot states and directory, and dropped if it
-no longer holds.
+move is running. ``DECISION_TIME`` is loaded when a decision is registered while none waits. One
+decision waits while a move runs. Before a waiting decision starts, it is checked again:
+``REBALANCE.enable`` must be set, the source bank must still be above ``threshold``, the target bank
+below ``threshold - margin`` with its chosen slot free, and the entry still valid in the source bank.
+Otherwise it is dropped.
 
 Copy and flip
 ~~~~~~~~~~~~~
@@ -327,6 +330,9 @@ the flip has returned its result, and then becomes free.
 
 ``MOVE_STATUS`` holds: bit 0 a move is running, bit 1 a decision waits, bits 13:8 the entry, bits 19:16
 the source bank, bits 22:20 the source slot, bits 27:24 the target bank, bits 30:28 the target slot.
+Bit 0 is set from the start until the old slot, or the target of a cancelled move, becomes free. Bits
+30:8 describe the running move, or the last one when none runs. A move counts in ``MOVE_COUNT`` as done
+when its old slot becomes free, and as cancelled when the cancelling write takes effect.
 
 Cancelling
 ~~~~~~~~~~
