@@ -12,8 +12,18 @@
     "rtl/lfe_partition.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lfe_tb",
     "files": [
@@ -37,13 +47,35 @@
     "inc": [],
     "instance": "dut.u_partition_0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=latency",
+      "+test=remap",
+      "+test=control",
+      "+test=ordering",
+      "+test=move",
+      "+test=nexthop",
+      "+test=reset",
+      "+test=random",
+      "+test=model_cases"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lfe_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/partition/config.mk", "sdc": ["constraints/lfe_partition.sdc"]},
+  "flow": {
+    "config": "flow/partition/config.mk",
+    "sdc": [
+      "constraints/lfe_partition.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

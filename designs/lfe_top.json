@@ -26,23 +26,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "mgmt_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "mgmt_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "mgmt_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mgmt_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lfe_tb",
-    "files": ["tb/lfe_model.sv", "tb/lfe_tb.sv"],
+    "files": [
+      "tb/lfe_model.sv",
+      "tb/lfe_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=latency",
+      "+test=remap",
+      "+test=control",
+      "+test=ordering",
+      "+test=move",
+      "+test=nexthop",
+      "+test=reset",
+      "+test=random",
+      "+test=model_cases"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lfe_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/lfe_top.sdc"]},
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/lfe_top.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

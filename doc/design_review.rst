@@ -24,7 +24,7 @@ First review
      - high
      - A control write to the moving group goes to the source and sets the row's dirty bit. Dirty rows
        are copied again, and the flip waits until no row is dirty and the last target write is done.
-     - Murphi model of the move (``make model``); bench run ``test=ordering``, case ``dr1_held_copy``
+     - Murphi model of the move (``make model``); bench run ``test=move``, case DR-1; bench run ``test=model_cases``, case ``move_dirty_recopy``
    * - DR-2
      - (a) A write by physical slot lands in a slot that a move has just freed. (b) Software loads a
        slot that the rebalancer picks as a move target, and two entries share one slot.
@@ -32,7 +32,7 @@ First review
      - Slot states (free, reserved, mapped, move target). Software reserves a slot before loading it,
        writes by physical slot only to a reserved slot, and writes mapped groups by entry and row. A
        directory write naming the moving entry or a slot of the move cancels an unflipped move.
-     - Murphi model; bench run ``test=ordering``, cases ``dr2a_freed_slot`` and ``dr2b_reserved_target``
+     - Murphi model; bench run ``test=move``, cases DR-2 (a) and DR-2 (b)
    * - DR-3
      - The buses to P3 need about 473 tracks across the 12 um channel above P2, against about 305.
      - high
@@ -52,26 +52,26 @@ First review
      - high
      - A row is always written whole, staged from four words. The project's SRAM model replaces the
        row.
-     - bench run ``test=ordering``, case ``dr5_whole_row``, on the project's SRAM model
+     - bench run ``test=ordering``, case DR-5, on the project's SRAM model
    * - DR-6
      - A credit stall had no place for beats already accepted while ``key_ready`` stayed high.
      - medium
      - The beat waits whole in the credit stage, the stall is a registered reason for ``key_ready`` to
        fall, and a skid buffer holds beats that arrive before it is seen.
-     - bench run ``test=hotflow``
+     - bench run ``test=ordering``, hot flow of 12 beats of one key
    * - DR-7
      - At four lookups a cycle every next-hop copy is read every cycle, so a write that waits for an
        idle cycle never completes, and copies written apart disagree.
      - medium
      - A record write goes to all four copies in one retirement cycle, after waiting at most 32 cycles.
-     - bench run ``test=ordering``, case ``dr7_nexthop_write``
+     - bench run ``test=nexthop``, record writes during four keys a cycle
    * - DR-8
      - A port could accept a transfer at the edge after its reset asserted, and the management side
        did not see a core reset.
      - medium
      - Handshake outputs are gated by the synchronized reset. The core reset is synchronized into the
        management domain, where requests complete with ``ctl_err`` while it is asserted.
-     - bench run ``test=resets``
+     - bench run ``test=reset``, each reset alone in mid-traffic and mid-handshake
    * - DR-9
      - A second move decision waited behind a running move far beyond 7 cycles, and a target without
        hysteresis sent its group back.
@@ -113,20 +113,20 @@ Second review
      - high
      - The top collects the four words and translates once, on word 3, then sends the row to the
        partition as one table operation that neither a copy nor a flip can interrupt.
-     - bench run ``test=ordering``, case ``row_write_across_flip``
+     - bench run ``test=move``, a row write whose four words straddle the flip
    * - R2-2
      - An entry without a valid bit names a real slot, so a move can free a slot that another entry
        still uses, and an unmapped entry searches a real group.
      - high
      - Each entry has a valid bit. An invalid entry misses and never moves. A directory write that
        maps a slot that is not reserved, or already mapped by another entry, fails.
-     - bench run ``test=control``, cases ``unmapped_entry_miss`` and ``duplicate_mapping``
+     - bench run ``test=ordering``, two entries naming one slot; bench run ``test=control``
    * - R2-3
      - After a management reset a new request can take the acknowledge of an old one still running in
        the core.
      - high
      - After either reset the management side sends a flush request first.
-     - bench run ``test=resets``, case ``mgmt_reset_during_nexthop_write``
+     - bench run ``test=reset``, management reset during a long next-hop write
    * - R2-4
      - The drop along the partition's M6 straps between top M7 feeds is counted at neither level.
      - medium
@@ -137,4 +137,25 @@ Second review
      - A reset that asserts asynchronously gates the handshake outputs between clock edges.
      - medium
      - Reset assertion is synchronized too, so handshake outputs change only on clock edges.
-     - bench run ``test=resets``; crossings check of the sign-off run
+     - bench run ``test=reset``; crossings check of the sign-off run (not run yet)
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - In functional mode ``scan_en`` is timed at 850 MHz. Into the far partitions it takes 529 ps of
+       port budget and about 260 ps of wire, and the partition's own tree to about 5,400 SE pins takes
+       about 340 ps more, so the path cannot close (run r02).
+     - medium
+     - Each partition registers ``scan_en`` at its edge and drives its SE pins and clock-gate test
+       enables from that register. The tester raises ``scan_en`` one cycle before the first shift.
+     - Partition placement (run r03 and later), the scan swap stage's check of the register's loads

@@ -1,0 +1,91 @@
+# Testbench runs
+
+# Runs and their settings
+# Every run gets the core period last, as the sign-off does.
+BUILD ?= build
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_TESTS ?= workload virus latency remap control ordering move nexthop reset random model_cases
+BENCH_SEED ?= 1
+BENCH_PERIOD ?= +period_ns=1.176
+BENCH_THREADS ?= 4
+BENCH_RTL_DIR ?= rtl
+BENCH_SIM_DIR ?= sim
+BENCH_POPPY ?= poppy
+BENCH_VERILATOR ?= verilator
+
+# RTL from the top's description, else every RTL file with the package first
+BENCH_JSON_FILES = import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))
+BENCH_RTL_FROM_JSON = $(shell python3 -c '$(BENCH_JSON_FILES)' designs/lfe_top.json)
+BENCH_RTL ?= $(if $(wildcard designs/lfe_top.json),$(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(BENCH_RTL_FROM_JSON)),\
+  $(wildcard $(BENCH_RTL_DIR)/lfe_pkg.sv) $(filter-out %/lfe_pkg.sv,$(wildcard $(BENCH_RTL_DIR)/*.sv)))
+BENCH_MODELS ?= $(wildcard $(BENCH_SIM_DIR)/*.v)
+BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/lfe_model.sv tb/lfe_tb.sv
+
+# Kit cells that the RTL names (clock gates, reset gating), read as libraries
+BENCH_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELL_LIBS ?= $(wildcard $(BENCH_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)
+
+BENCH_VERILATOR_RESULTS = $(foreach test,$(BENCH_TESTS),$(BENCH_DIR)/verilator/$(test).result)
+BENCH_POPPY_RESULTS = $(foreach test,$(BENCH_TESTS),$(BENCH_DIR)/poppy/$(test).result)
+
+.PHONY: bench bench-verilator bench-poppy bench-always bench-clean
+
+# Close with one count over every run
+bench_summary = awk '{ print; if ($$3 == "PASS") passed++; else failed++ } \
+  END { printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }' $(1)
+
+bench: $(BENCH_VERILATOR_RESULTS) $(BENCH_POPPY_RESULTS)
+	@echo "bench: results"
+	@$(call bench_summary,$^)
+
+bench-verilator: $(BENCH_VERILATOR_RESULTS)
+	@$(call bench_summary,$^)
+
+bench-poppy: $(BENCH_POPPY_RESULTS)
+	@$(call bench_summary,$^)
+
+# File list, rewritten only when it changes
+$(BENCH_DIR)/files.f: bench-always
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) > $@.new
+	@printf -- '-v %s\n' $(BENCH_CELL_LIBS) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Verilator build, as the sign-off builds the bench
+$(BENCH_DIR)/verilator/lfe_tb: $(BENCH_DIR)/files.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@echo "bench: building with $(BENCH_VERILATOR)"
+	@$(BENCH_VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lfe_tb -j $(BENCH_THREADS) -Mdir $(@D)/obj -o ../lfe_tb -f $(BENCH_DIR)/files.f \
+	  > $(@D)/build.log 2>&1 || { grep -E "%Error" $(@D)/build.log | head -n 20; exit 1; }
+
+# One run: PASS needs BENCH PASS as the last line, no BENCH FAIL and a clean exit
+# The simulators' own closing notes (lines that begin with "- " or "poppy: ") are not the bench's. Each
+# result line holds the simulator, the run, the verdict, the seconds it took and the figures.
+bench_judge = status=$$?; seconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  last=$$(grep -v -E '^(- |poppy: )' $(1) | tail -n 1); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1); then verdict=PASS; \
+  else verdict=FAIL; fi; \
+  figures=$$(grep -E "^FIGURE " $(1) | cut -d' ' -f2- | tr '\n' ' '); \
+  printf '%s test=%s %s %d.%03d s %s\n' $(2) $(3) $$verdict $$((seconds / 1000)) $$((seconds % 1000)) \
+    "$$figures" > $(4); \
+  cat $(4); \
+  if [ $$verdict = FAIL ]; then grep -E "ERROR|BENCH FAIL" $(1) | head -n 5 | sed 's/^/  /'; fi
+
+$(BENCH_DIR)/verilator/%.result: $(BENCH_DIR)/verilator/lfe_tb bench-always
+	@start=$$(date +%s%N); \
+	$(BENCH_DIR)/verilator/lfe_tb +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $(@D)/$*.log 2>&1; \
+	$(call bench_judge,$(@D)/$*.log,verilator,$*,$@)
+
+# The simulator compiles and runs at once
+$(BENCH_DIR)/poppy/%.result: $(BENCH_DIR)/files.f $(BENCH_FILES) bench-always
+	@mkdir -p $(@D)
+	@start=$$(date +%s%N); \
+	$(BENCH_POPPY) sim -f $(BENCH_DIR)/files.f --top lfe_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
+	  --threads 1 --build-threads 1 --cache $(BENCH_DIR)/poppy/cache +test=$* +seed=$(BENCH_SEED) $(BENCH_PERIOD) > $(@D)/$*.log 2>&1; \
+	$(call bench_judge,$(@D)/$*.log,poppy,$*,$@)
+
+bench-always:
+
+bench-clean:
+	rm -rf $(BENCH_DIR)
