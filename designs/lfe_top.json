@@ -75,7 +75,8 @@
   "model": "tb/lfe_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "lfe_partition"
   ],
   "platform": "asap7",
   "flow": {
