@@ -55,9 +55,10 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, at 0.7 V typical and 0.63 V at the slow corner. It
 expects bumps on a 50 um array over the whole L, VDD and VSS in a checkerboard, each on a 16 um pad
-over the block's M9 straps. M8 and M9 carry power only. Of the 3% static drop allowed at 1.25 times the
-power-virus load, 1.7% is the top's, from the bumps to the partitions' M6 pins, and 0.7% is each
-partition's, so 0.6% remains for the chip's bump and package path.
+over the block's M9 straps. M8 and M9 carry power only. The static drop allowed is 3% of the supply at
+1.25 times the power-virus load, which is 2.4% at the virus load itself. The block's sign-off judges it
+at the virus load, as 1.7% at the top (from the bumps to the partitions' M6 pins) and 0.7% inside each
+partition. The drop in the chip's bumps and package is not part of this budget.
 
 Test
 ----

@@ -152,8 +152,11 @@ A request that fails completes with ``ctl_err`` high and has no effect. A reques
 * it needs the core (every address from ``0x0010`` up) while the core is in reset,
 * a rule of its register below rejects it.
 
-Requests that need the core cross to ``core_clk`` and back, and take about four ``mgmt_clk`` cycles, or
-longer when they wait for a bank or a retirement cycle as below.
+Requests that need the core cross to ``core_clk`` and back through two synchronizer stages each way, so
+they take several ``mgmt_clk`` cycles, and longer when they wait for a bank or a retirement cycle as below.
+The bench run ``test=nexthop`` prints the longest next-hop write it saw as ``FIGURE
+nexthop_write_mgmt_cycles`` (10 cycles in the run of commit fd195cf). Software must not assume a fixed
+count.
 
 Registers
 ---------
