@@ -81,6 +81,7 @@ clean-partition:
 # Top level
 # flow/top/top.mk adds the top's targets (synth-top, floorplan-top, place-top, route-top and the checks).
 include flow/top/top.mk
+include scripts/checks.mk
 
 # Models and tests
 -include model/model.mk

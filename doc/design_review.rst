@@ -83,12 +83,12 @@ First review
      - The corner tile's registers had no matched clock leg, about 120 ps ahead of the far partitions.
      - medium
      - The corner tile's tree gets its own trunk leg matched to the far legs.
-     - Flat timing script in func and shift at SS and FF (not built yet)
+     - ``make check-flat-timing``, in func and shift at the slow and fast corners
    * - DR-11
      - Sizing at synthesis overshoots the placed count by about 19,000 cells.
      - medium
      - ``QUEUE_DEPTH`` is set from the placed count of each level.
-     - Cell counts in runs/ at synthesis and placement
+     - Cell counts in runs/ at synthesis and placement; ``make check-cell-count``
    * - DR-12
      - The SRAM power adder came out negative for the 256x64.
      - low

@@ -1,0 +1,162 @@
+Own checks
+==========
+
+The sign-off command judges timing at each level, the power grid, static IR drop and the layout. A few
+targets of the requirements lie outside what it measures: the SLVT share, the partition's utilization,
+the placed size against the estimate, and timing and clock skew across the hierarchy, where the top is
+otherwise timed against the partition's Liberty view. The project's own scripts in scripts/ measure
+these, and one more draws the IR drop maps that are handed over with each grid change. Each script
+prints its progress, prints ``ok`` or ``MISS`` for every item it judges, and exits with 1 on a miss. An
+input that is missing or cannot be read is a miss too, never a pass.
+
+You run each check with make from the repository's root, and each has a second target that runs it
+on its bad inputs in tests/cases/, which it must fail with a given line:
+
+======================  ==============================  ===========================  =====================
+Check                   Target                          Bad inputs                   Script
+======================  ==============================  ===========================  =====================
+SLVT share              ``check-slvt``                  ``slvt_*.case``              check_slvt.py
+Placed cell count       ``check-cell-count``            ``count_cells_*.case``       count_cells.py
+Partition utilization   ``check-utilization``           ``utilization_*.case``       check_utilization.py
+Flat timing and skew    ``check-flat-timing``           ``flat_timing_*.case``       flat_timing.py
+IR drop maps            ``check-ir-maps``               ``ir_maps_*.case``           ir_maps.py
+======================  ==============================  ===========================  =====================
+
+The cases' target is the check's name followed by ``-cases`` (``make check-slvt-cases``). A case file
+gives the script's arguments on its ``args`` line and the line that it must print on its ``expect``
+line. Reports go to build/checks/.
+
+The checks read the last layout of each level and build nothing. By default that is the final DEF and
+netlist of each level. While a level's flow stops short of them, you name an earlier stage on make's
+command line:
+
+.. code-block:: sh
+
+   make check-slvt CHECK_TOP_DEF=build/lfe_top/8_detail_place.def
+
+============================  ===============================================  ===================================
+Variable                      Default                                          Used by
+============================  ===============================================  ===================================
+``CHECK_PARTITION_DEF``       build/lfe_partition/final/lfe_partition.def      SLVT, cell count, utilization
+``CHECK_TOP_DEF``             build/lfe_top/final/lfe_top.def                  SLVT, cell count
+``CHECK_PARTITION_LEF``       build/lfe_partition/views/lfe_partition.lef      SLVT and cell count at the top
+``CHECK_SYNTH_SUMMARY``       build/lfe_partition/synth/reports/summary.txt    utilization
+``FLAT_TOP_NETLIST``          build/lfe_top/final/lfe_top.v                    flat timing
+``FLAT_PARTITION_NETLIST``    build/lfe_partition/final/lfe_partition.v        flat timing
+``FLAT_SPEF``                 none                                             flat timing
+``IR_PARTITION_RUN``          build/signoff/lfe_partition                      IR maps
+``IR_TOP_RUN``                build/signoff/lfe_top                            IR maps
+============================  ===============================================  ===================================
+
+Standard cells
+--------------
+
+The SLVT, cell count and utilization checks share one census of a DEF (scripts/cell_census.py). It
+reads each component's master and takes its class from the kit's LEF files of the three Vts and both
+SRAMs, plus any LEF you add (the partition's abstract at the top). Standard cells are every placed cell
+but these classes:
+
+=====================  =============================================
+LEF class              Cells of the kit
+=====================  =============================================
+``CORE SPACER``        fillers (``FILLER*``) and decap cells (``DECAP*``)
+``CORE WELLTAP``       taps, which are also the end caps of each row
+``ENDCAP``             none in this kit
+``BLOCK``              the SRAMs and the hardened partition
+=====================  =============================================
+
+A master that no LEF describes, a component statement that cannot be read, or a count that differs
+from the DEF's ``COMPONENTS`` line fails the check. The census agrees with the ``standard_cells`` line
+of the flow's own cell report of the same stage.
+
+SLVT share
+----------
+
+The requirements (Targets) allow at most 28% of the cells at each level to be SLVT. The check counts
+the standard cells whose master ends in ``_SL`` and prints the share of each Vt. The top is counted
+alone, since its partitions are macros there. Run it on both levels with ``make check-slvt``. Its
+inputs are ``CHECK_PARTITION_DEF``, ``CHECK_TOP_DEF`` and, for the top's partition master,
+``CHECK_PARTITION_LEF``. A master of no known Vt fails the check.
+
+Placed cell count
+-----------------
+
+The requirements give about 118,000 cells placed, and the design review (DR-11) sets ``QUEUE_DEPTH``
+within 8 to 24 to the value whose placed total comes nearest that figure. The check prints the placed
+standard cells of the partition and of the top, the total of four partitions and the top, its
+difference from 118,000 in percent, and the ``QUEUE_DEPTH`` of rtl/lfe_pkg.sv. The total is an estimate
+for sizing, so the check does not judge it. It fails when a DEF is missing, cannot be read or holds an
+unplaced component, and when ``QUEUE_DEPTH`` is missing or outside 8 to 24. Run it with ``make
+check-cell-count`` on the same inputs as the SLVT check.
+
+Partition utilization
+---------------------
+
+The requirements (Targets) set the partition's starting utilization at 54%. The check reads the core
+from the DEF's die less the core margin of flow/partition/settings.tcl, and the SRAMs' area from
+their LEF and count. It holds the synthesized standard-cell area (``CHECK_SYNTH_SUMMARY``) and the
+SRAMs together over the whole core to 54% within one point, which is how the floorplan sizes its core.
+It also prints the synthesized and the placed cell area over the area beside the SRAMs, with and
+without taps. Run it with ``make check-utilization``.
+
+The channels between partitions, at most 12 um by the same targets, are measured from the top DEF's
+partition placements and the partition's LEF size by the top floorplan check (``make check-top``),
+so this check leaves them out.
+
+Flat timing and skew
+--------------------
+
+The requirements (Targets) allow a skew of 100 ps through the hierarchy, and the design review (DR-10)
+asks for it to be measured in both modes at the slow and the fast corner. The sign-off command times
+the top against the partition's Liberty view, which hides the partition's registers, so this check
+times the whole design flat in OpenSTA, one mode and one corner a session:
+
+#. It reads the kit's Liberty of the corner for LVT, RVT and SLVT, as the partition flow's settings
+   list them, and both SRAMs' typical views.
+#. It reads the partition netlist and the top netlist, links ``lfe_top``, and requires exactly the four
+   copies ``u_partition_0`` to ``u_partition_3``.
+#. It reads the partition's SPEF into each copy (``read_spef -path``) and the top's SPEF, for each
+   level whose parasitics you give for the corner.
+#. It reads the top's constraints of the mode (lfe_top_func.sdc or lfe_top_shift.sdc, then
+   lfe_top.sdc), derates the bank SRAMs by 10% as the partition's constraints do, and propagates the
+   clocks.
+
+The check fails on negative setup or hold slack, and on a spread of more than 100 ps in the late rising
+clock arrival over every edge-triggered register of a clock, SRAMs aside, across the top and the four
+copies. It prints the arrival range of each level, so that you can see which level is early or late.
+A register without an arrival is a miss. For each mode and corner, build/checks/flat_timing/ keeps the
+log, the worst paths and every register's arrival (``MODE_CORNER_arrivals.tsv``).
+
+Run it with ``make check-flat-timing``. The inputs are ``FLAT_TOP_NETLIST``, ``FLAT_PARTITION_NETLIST``
+and, once both levels are routed, the parasitics of each level and corner:
+
+.. code-block:: sh
+
+   make check-flat-timing FLAT_SPEF="top:slow=TOP_SLOW.spef partition:slow=PART_SLOW.spef top:fast=TOP_FAST.spef partition:fast=PART_FAST.spef"
+
+The kit's extraction rules have a single corner, so one SPEF of each level serves both corners. A level
+without parasitics is timed without wires, and the report then says "no parasitics" and marks every
+figure as an estimate. The script copies the netlists and parasitics into build/checks/flat_timing/inputs
+first, so that all four sessions read the same files while a flow writes new ones. Before a level has its clock tree, the clock arrivals reflect an unbuffered clock net
+and say nothing about the skew of the finished design. Every figure through an SRAM rests on a typical
+view and is an estimate.
+
+IR drop maps
+------------
+
+The requirements ask for virus-run IR maps before and after each grid change. The sign-off command
+measures static IR drop on the virus workload and judges it against each level's share of the limit
+(0.7% in a partition, 1.7% at the top; see the plan, Power grid). It writes a voltage table of each
+supply net to the ir/ folder of its run. The map script reads those tables and draws a PNG heat map
+of each supply net and level, with the worst drop of each bin from blue (none) to red (the top of the
+scale) and a colour bar from 0 to that top along the bottom edge. It prints the worst drop of each net
+in mV and in percent of the run's supply, with its place. The supply is taken from the run's worst
+drop in mV and percent, or from ``--supply-volts``. A drop is the supply less the node's voltage on a
+power net, and the node's voltage on a ground net (a net named VSS or GND).
+
+Run it with ``make check-ir-maps`` after a sign-off run at each level, which by default is the one in
+``IR_PARTITION_RUN`` and ``IR_TOP_RUN``. The maps go to build/checks/ir_maps/LEVEL_NET.png. For a
+before-and-after pair, give both runs the same colour scale with ``--scale-mv``. The script reads the
+columns by their names in the table's header (X location, Y location and Voltage). It fails when the
+run's ir/ folder or its tables are missing, a line or a column cannot be read, the supply is unknown,
+or a node lies above the supply. It does not judge the drop, which the sign-off command does.
