@@ -28,7 +28,8 @@ new level. The handshake outputs of a domain (``key_ready`` and ``res_valid`` on
 ``ctl_ack`` on the management side) are gated by that synchronized reset, so they fall at the same edge
 at which the logic behind them enters reset, and every handshake output changes only on a rising edge
 of its own clock. A transfer can therefore still complete at the first edge after the pin falls. Its
-contents are lost with the rest of the logic's state.
+contents are lost with the rest of the logic's state. At power-up the registers hold arbitrary values,
+so every output is undefined until the logic has entered reset, and you must judge none before then.
 
 Each reset pin must be held asserted for at least 40 ns (four ``mgmt_clk`` periods), so that both
 domains see it.
