@@ -53,17 +53,25 @@ $(BUILD)/%.v: $(BUILD)/%.odb ;
 # Write a level's views for the level above
 # The level's views.tcl writes one view a session, named by LFE_VIEW: the abstract, then each corner's
 # timing view, since a session with several corners loaded gives every view the slow corner's clock to
-# output. DESIGN_VIEWS lists the views in order.
-$(BUILD)/%/views/views.done: $(BUILD)/%/views.stamp
-	@mkdir -p $(@D) $(BUILD)/$*/logs
+# output. DESIGN_VIEWS lists the views in order. LFE_VIEW_SOURCE names the database: final for the views
+# folder, placed for views_placed, which the level above can use before this level is routed.
+# $(call write_views,DESIGN,SOURCE)
+define write_views
+	@mkdir -p $(@D) $(BUILD)/$(1)/logs
 	@rm -f $@
-	@for view in $($*_VIEWS); do \
-	  echo "LFE_BUILD=$(BUILD)/$* LFE_VIEW=$$view $(PNR) -threads $(THREADS) -no_splash -exit $($*_FLOW)/views.tcl"; \
-	  LFE_BUILD=$(BUILD)/$* LFE_VIEW=$$view $(PNR) -threads $(THREADS) -no_splash -exit $($*_FLOW)/views.tcl \
-	    > $(BUILD)/$*/logs/views_$$view.log 2>&1 || { tail -n 30 $(BUILD)/$*/logs/views_$$view.log; exit 1; }; \
-	  grep "^views: " $(BUILD)/$*/logs/views_$$view.log; \
+	@for view in $($(1)_VIEWS); do \
+	  log=$(BUILD)/$(1)/logs/$(notdir $(@D))_$$view.log; \
+	  echo "LFE_BUILD=$(BUILD)/$(1) LFE_VIEW=$$view LFE_VIEW_SOURCE=$(2) $(PNR) -threads $(THREADS) -no_splash -exit $($(1)_FLOW)/views.tcl"; \
+	  LFE_BUILD=$(BUILD)/$(1) LFE_VIEW=$$view LFE_VIEW_SOURCE=$(2) $(PNR) -threads $(THREADS) -no_splash -exit $($(1)_FLOW)/views.tcl \
+	    > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  grep "^views: " $$log; \
 	done
 	@touch $@
+endef
+$(BUILD)/%/views/views.done: $(BUILD)/%/views.stamp
+	$(call write_views,$*,final)
+$(BUILD)/%/views_placed/views.done: $(BUILD)/%/views_placed.stamp
+	$(call write_views,$*,placed)
 
 # Prove a layout netlist equal to the RTL
 # The reference is the RTL without the ports that layout rewires, the job holds the listed inputs and cell
