@@ -12,8 +12,10 @@ include flow/partition/config.mk
 include flow/top/config.mk
 include tools/tools.mk
 
-.PHONY: all synth-partition floorplan-partition place-partition views-partition check-partition \
-  check-partition-cases equiv-partition early-partition flow-partition clean-partition
+.PHONY: all synth-partition floorplan-partition place-partition clock-tree-partition global-route-partition \
+  route-partition final-partition gds-partition views-placed-partition views-partition check-partition \
+  check-partition-cases equiv-partition early-partition flow-partition signoff-partition-timing \
+  signoff-partition-layout signoff-partition ir-sources-partition clean-partition
 all: flow-partition
 
 # Partition synthesis
@@ -35,12 +37,60 @@ $(PARTITION)/6_global_place.stamp: $(PARTITION)/5_scan_swap.odb
 $(PARTITION)/7_scan_stitch.stamp: $(PARTITION)/6_global_place.odb
 $(PARTITION)/8_detail_place.stamp: $(PARTITION)/7_scan_stitch.odb
 
+# Partition clock tree, timing repair and routing
+clock-tree-partition: $(PARTITION)/9_clock_tree.odb
+global-route-partition: $(PARTITION)/10_global_route.odb
+route-partition: $(PARTITION)/11_detail_route.odb
+$(PARTITION)/9_clock_tree.stamp: $(PARTITION)/8_detail_place.odb
+$(PARTITION)/10_global_route.stamp: $(PARTITION)/9_clock_tree.odb
+$(PARTITION)/11_detail_route.stamp: $(PARTITION)/10_global_route.odb
+
+# Partition fill and final database, DEF and netlist
+PARTITION_FINAL := $(PARTITION)/final/lfe_partition
+final-partition: $(PARTITION)/12_fill.odb
+$(PARTITION)/12_fill.stamp: $(PARTITION)/11_detail_route.odb
+$(PARTITION_FINAL).odb $(PARTITION_FINAL).def $(PARTITION_FINAL).v: $(PARTITION)/12_fill.odb ;
+
+# Partition GDS, with the kit's cells
+gds-partition: $(PARTITION_FINAL).gds
+$(PARTITION)/gds.stamp: $(PARTITION_FINAL).def flow/stream_gds.py flow/partition/config.mk
+
+# Stream a level's final DEF to GDS
+# DESIGN_GDS_LEFS lists the technology LEF first, DESIGN_GDS_CELLS the cells' layouts and
+# DESIGN_BLACK_BOXES the macros that have none.
+$(BUILD)/%/final/gds.done: $(BUILD)/%/gds.stamp
+	@mkdir -p $(@D)
+	@rm -f $@
+	python3 flow/stream_gds.py --def $(@D)/$*.def --lyt $($*_GDS_LYT) \
+	  $(foreach lef,$($*_GDS_LEFS),--lef $(lef)) $(foreach gds,$($*_GDS_CELLS),--gds $(gds)) \
+	  $(foreach box,$($*_BLACK_BOXES),--black-box $(box)) --pin-datatype $($*_GDS_PIN_DATATYPE) \
+	  --metal-datatype 0 $(foreach via,$($*_GDS_VIA_LAYERS),--via-layer $(via)) --out $(@D)/$*.gds \
+	  > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -n 20 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@grep "^stream: " $(BUILD)/$*/logs/gds.log
+	@touch $@
+$(PARTITION_FINAL).gds: $(PARTITION)/final/gds.done ;
+
 # Partition views for the top: the abstract and a timing view for each corner
-PARTITION_VIEWS := $(PARTITION)/views/lfe_partition.lef \
-  $(foreach corner,slow typical fast,$(PARTITION)/views/lfe_partition_$(corner).lib)
-views-partition: $(PARTITION)/views/views.done
-$(PARTITION)/views.stamp: $(PARTITION)/8_detail_place.odb $(lfe_partition_FLOW)/views.tcl $(lfe_partition_SETTINGS)
+# The placed views come from detailed placement with ideal clocks, so that the top can start while the
+# partition is routed. The final views come from the filled database with the tree's latency, and the
+# hand-off adds the GDS, the netlist, a SPEF for each corner and the constraints as read.
+VIEW_CORNERS := slow typical fast
+PARTITION_PLACED_VIEWS := $(PARTITION)/views_placed/lfe_partition.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/views_placed/lfe_partition_$(corner).lib)
+views-placed-partition: $(PARTITION)/views_placed/views.done
+$(PARTITION)/views_placed.stamp: $(PARTITION)/8_detail_place.odb $(lfe_partition_FLOW)/views.tcl $(lfe_partition_SETTINGS)
+$(PARTITION_PLACED_VIEWS): $(PARTITION)/views_placed/views.done ;
+
+PARTITION_VIEWS := $(PARTITION)/views/lfe_partition.lef $(PARTITION)/views/lfe_partition.v \
+  $(PARTITION)/views/lfe_partition.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/views/lfe_partition_$(corner).lib \
+    $(PARTITION)/views/lfe_partition_$(corner).spef)
+views-partition: $(PARTITION)/views/views.done $(PARTITION)/views/lfe_partition.gds
+$(PARTITION)/views.stamp: $(PARTITION_FINAL).odb $(lfe_partition_FLOW)/views.tcl $(lfe_partition_SETTINGS)
 $(PARTITION_VIEWS): $(PARTITION)/views/views.done ;
+$(PARTITION)/views/lfe_partition.gds: $(PARTITION_FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Hash each stage's script and the shared settings too
 $(foreach stage,$(lfe_partition_STAGES),\
@@ -73,7 +123,24 @@ early-partition: $(PARTITION)/8_detail_place.odb
 
 # Run all that CI runs on the partition
 flow-partition: place-partition check-partition check-partition-cases equiv-partition early-partition \
-  views-partition
+  views-placed-partition
+
+# Judge the routed partition
+# The timing checks take minutes and the layout and deck checks longer, so each runs alone while you work,
+# with its own report folder. The whole run takes tens of minutes.
+SIGNOFF_PARTITION := signoff run signoff/lfe_partition.toml -j $(THREADS)
+signoff-partition-timing: $(PARTITION_FINAL).def
+	$(SIGNOFF_PARTITION) --only slack,electrical,clocks,parasitics,corners,sdc,constrained,exceptions \
+	  --out $(BUILD)/signoff/lfe_partition.timing
+signoff-partition-layout: $(PARTITION_FINAL).def $(PARTITION_FINAL).gds
+	$(SIGNOFF_PARTITION) --only placement,macros,grid,routing,antenna,drc,lvs --out $(BUILD)/signoff/lfe_partition.layout
+signoff-partition: $(PARTITION_FINAL).def $(PARTITION_FINAL).gds
+	$(SIGNOFF_PARTITION)
+
+# Print the feed points of the partition's IR drop run, where the top's M7 straps cross its M6 pins
+ir-sources-partition: $(PARTITION_FINAL).def
+	python3 flow/partition/ir_sources.py --partition-def $(PARTITION_FINAL).def \
+	  --top-def $(BUILD)/lfe_top/4_power_grid.def
 
 clean-partition:
 	rm -rf $(PARTITION)
@@ -99,5 +166,7 @@ ci-function:
 
 CI_CHECKS ?= lock,design,bench
 
-ci-early-top: synth-top
+# Synthesize the top against the placed partition views, so that CI needs no routed partition
+ci-early-top: views-placed-partition
+	$(MAKE) synth-top TOP_PARTITION_VIEWS=$(BUILD)/lfe_partition/views_placed
 	signoff run signoff/lfe_top.toml --early $(BUILD)/lfe_top/synth/lfe_top.v

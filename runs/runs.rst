@@ -44,3 +44,21 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 717 H 87 V (first), 10 H 13 V (second)
      - not run
      - 406.3 x 392.0 um box (second), 38,282 cells
+   * - r10
+     - partition, cd9b24e with the stages of this commit
+     - GDS and full sign-off
+     - +130.6 (func, SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 router, 0 deck (13,362 markers in rules that stock blocks also break)
+     - die 133.5 x 124.5 um, 19,591 cells
+   * - r11
+     - partition IR fed at the top's M7 crossings, on r10
+     - sign-off power and IR
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - VDD 0.378%, VSS 0.366% (limit 0.7%)

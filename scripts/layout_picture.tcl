@@ -12,8 +12,13 @@ foreach lef [split $::env(PICTURE_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # Hide the grid and wiring so that cells and macros show
+# PICTURE_HIDE names other layers to hide, such as M1 alone to show a routed layout's wires.
+set hidden_layers {M1 M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDE)]} {
+  set hidden_layers [split $::env(PICTURE_HIDE)]
+}
 set hidden {}
-foreach layer {M1 M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden_layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -width $::env(PICTURE_WIDTH) {*}$hidden $::env(PICTURE_PNG)

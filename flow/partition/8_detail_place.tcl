@@ -19,6 +19,53 @@ check_placement -verbose
 save_stage 8_detail_place
 write_verilog $build_dir/8_detail_place.v
 
+# Trace the scan enable tree
+# The walk goes from the scan enable register through buffers and inverters to the SE pins of the scan
+# flops and clock gates, and stops if any SE pin lies outside the tree or a net drives more than
+# max_scan_enable_fanout pins.
+foreach inst [$block getInsts] {
+  if {[string match $scan_enable_register [$inst getName]]} {
+    set register $inst
+  }
+}
+set nets [list [[$register findITerm QN] getNet]]
+set levels 0
+set repeaters 0
+set widest 0
+set reached 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        incr reached
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        incr repeaters
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set nets $next
+  incr levels
+}
+set se_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SE] ne "NULL"} {
+    incr se_pins
+  }
+}
+puts "scan enable: $reached of $se_pins SE pins through $repeaters buffers and inverters in $levels levels, fanout at most $widest"
+if {$reached != $se_pins || $widest > $max_scan_enable_fanout} {
+  error "scan enable: the tree misses SE pins or a net drives more than $max_scan_enable_fanout pins"
+}
+
 # Check the supply and the constraints
 # The stage fails on an unconnected supply pin, an unclocked register, an untimed port or an unconstrained
 # endpoint, such as a scan input left open.
@@ -56,44 +103,4 @@ set hold [worst_slack -min]
 puts [format "timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $wns $tns $hold]
 
 # Count the cells
-set counts {}
-set cells 0
-set slvt 0
-set taps 0
-set macros 0
-set area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  dict incr counts $name
-  if {[$master isBlock]} {
-    incr macros
-  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-    incr taps
-  } else {
-    incr cells
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    if {[string match *_SL $name]} {
-      incr slvt
-    }
-  }
-}
-set slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]
-
-# Write the counts
-set report [open $build_dir/reports/8_cells.rpt w]
-puts $report [format "standard_cells %d" $cells]
-puts $report [format "standard_cell_area_um2 %.1f" $area]
-puts $report [format "slvt_cells %d" $slvt]
-puts $report [format "slvt_pct %.1f" $slvt_pct]
-puts $report [format "taps %d" $taps]
-puts $report [format "macros %d" $macros]
-puts $report [format "setup_wns_ps %.1f" $wns]
-puts $report [format "setup_tns_ps %.1f" $tns]
-puts $report [format "hold_wns_ps %.1f" $hold]
-puts $report ""
-foreach name [lsort -dictionary [dict keys $counts]] {
-  puts $report [format "%6d %s" [dict get $counts $name] $name]
-}
-close $report
-puts [format "cells: %d standard cells, %d taps, %d SRAMs, SLVT %.1f%%" $cells $taps $macros $slvt_pct]
+report_cells 8 [list setup_wns_ps $wns setup_tns_ps $tns hold_wns_ps $hold]

@@ -29,12 +29,172 @@ proc open_stage {stage} {
   file mkdir $build_dir/reports
 }
 
+# Open a later stage at the slow and fast corners
+# Hold is repaired at the fast corner and setup at the slow one, so both are loaded from the clock tree on.
+# The corners must be named before any library is read.
+proc open_stage_corners {stage} {
+  global build_dir corner_libs macro_libs sdc_files platform_dir signal_layers clock_layers repair_corners
+  define_corners {*}$repair_corners
+  foreach corner $repair_corners {
+    foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $build_dir/$stage.odb
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  file mkdir $build_dir/reports
+}
+
 # Save a stage as database and DEF
 proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
   puts "stage: wrote $build_dir/$stage.odb and .def"
+}
+
+# Report a stage's timing at both corners
+# The report holds the worst paths of setup and hold, the electrical limits and the slack of each corner.
+proc report_stage_timing {stage} {
+  global build_dir report_paths repair_corners
+  set timing $build_dir/reports/${stage}_timing.rpt
+  report_checks -path_delay max -group_path_count $report_paths -format end > $timing
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $timing
+  report_checks -path_delay min -group_path_count $report_paths -format end >> $timing
+  report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $timing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+  foreach corner $repair_corners {
+    puts [format "timing: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  puts [format "timing: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# Count a stage's cells
+# Standard cells leave out SRAMs, taps, end caps and fillers. The report lists every master with its
+# count after the given figures.
+proc report_cells {stage figures} {
+  global build_dir
+  set counts {}
+  set cells 0
+  set slvt 0
+  set taps 0
+  set fillers 0
+  set macros 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    dict incr counts $name
+    if {[$master isBlock]} {
+      incr macros
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      incr taps
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      incr fillers
+    } else {
+      incr cells
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      if {[string match *_SL $name]} {
+        incr slvt
+      }
+    }
+  }
+  set slvt_pct [expr {100.0 * $slvt / max($cells, 1)}]
+  set report [open $build_dir/reports/${stage}_cells.rpt w]
+  puts $report [format "standard_cells %d" $cells]
+  puts $report [format "standard_cell_area_um2 %.1f" $area]
+  puts $report [format "slvt_cells %d" $slvt]
+  puts $report [format "slvt_pct %.1f" $slvt_pct]
+  puts $report [format "taps %d" $taps]
+  puts $report [format "fillers %d" $fillers]
+  puts $report [format "macros %d" $macros]
+  foreach {figure value} $figures {
+    puts $report [format "%s %.1f" $figure $value]
+  }
+  puts $report ""
+  foreach name [lsort -dictionary [dict keys $counts]] {
+    puts $report [format "%6d %s" [dict get $counts $name] $name]
+  }
+  close $report
+  puts [format "cells: %d standard cells, %.1f um2, %d taps, %d fillers, %d SRAMs, SLVT %.1f%%" \
+    $cells $area $taps $fillers $macros $slvt_pct]
+}
+
+# Route globally and return the overflow
+# The router goes on past overflow and leaves it to the caller. The figure is the total of the router's
+# final congestion report, which it prints only with -verbose. A log without that line is an error.
+proc route_globally {args} {
+  utl::teeStringBegin
+  global_route -verbose -allow_congestion {*}$args
+  set log [utl::teeStringEnd]
+  if {![regexp {\nTotal +\d+ +\d+ +[\d.]+% +\d+ */ *\d+ */ *(\d+)} $log -> overflow]} {
+    error "route: the router printed no congestion total"
+  }
+  return $overflow
+}
+
+# Record the clock insertion delay at one corner
+# The session holds one corner with the tree's latency. Each corner keeps a line of its own in the file,
+# with the register clock pins' early and late arrivals, the mean and spread of their midpoints, and the
+# SRAM clock pins' mean. Clock gates are left out.
+proc record_clock_insertion {file corner} {
+  set early {}
+  set late {}
+  set srams {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+  }
+  foreach pin [get_pins -hierarchical */clk] {
+    lappend srams [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set count [llength $early]
+  set middles [lmap low $early high $late { expr {($low + $high) / 2} }]
+  set line [format "%-8s %6d registers, early %.1f to %.1f ps, late %.1f to %.1f ps, mean %.1f ps, spread %.1f ps, SRAM mean %.1f ps" \
+    $corner $count [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [expr {[tcl::mathop::+ {*}$middles] / $count}] \
+    [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}] \
+    [expr {[tcl::mathop::+ {*}$srams] / max([llength $srams], 1)}]]
+  set lines {}
+  if {[file exists $file]} {
+    set handle [open $file]
+    foreach old [split [string trim [read $handle]] "\n"] {
+      if {$old ne "" && [lindex $old 0] ne $corner} {
+        lappend lines $old
+      }
+    }
+    close $handle
+  }
+  lappend lines $line
+  set handle [open $file w]
+  puts $handle [join [lsort $lines] "\n"]
+  close $handle
+  puts "views: clock insertion $line"
+}
+
+# Count the markers of a rule check report
+proc count_markers {report} {
+  set count 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
 }
 
 # Tell whether a name fits one of the patterns

@@ -106,9 +106,47 @@ set place_density 0.62
 set place_padding 1
 set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
+# Hold each net of the scan enable tree to 40 loads
+set max_scan_enable_fanout 40
+
+# Corners of repair
+# Setup is repaired at the slow corner and hold at the fast one, in one session from the clock tree on.
+set repair_corners {slow fast}
+
+# Clock tree
+# The tree is estimated on M5, whose resistance is 19 ohm/um against the 51 ohm/um of the platform's
+# general clock wire, and is built from LVT buffers. The skew bound leaves the port registers within 30 ps
+# of their mean arrival.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+
+# Drive each SRAM clock pin (25 fF) from a buffer of its own
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+
+# Margins of timing repair
+# Hold inside the partition reads 4 to 6 ps worse in flat timing across the hierarchy, so hold is
+# repaired to 10 ps. Setup keeps 10 ps for the routed wires.
+set setup_margin 10
+set hold_margin 10
+
+# Global route
+# A quarter of each layer's tracks is kept back for the detailed router. Detailed routing starts only from
+# a global route without overflow whose slack is near enough to close on the routed wires.
+set layer_adjustment 0.25
+set route_least_setup -15
+set route_least_hold 0
+
+# Fill
+# Each Vt has its own fillers, which the filler placement puts beside cells of the same implant.
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
 # Timing report
 set report_paths 20
 
 # Views for the top
-set views_dir $build_dir/views
+# The placed views come from detailed placement and the final views from the filled database.
+set view_dirs [dict create placed $build_dir/views_placed final $build_dir/views]
 set view_corners {slow typical fast}

@@ -2,30 +2,50 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set view $::env(LFE_VIEW)
-set stage 8_detail_place
+set source $::env(LFE_VIEW_SOURCE)
+set views_dir [dict get $view_dirs $source]
 file mkdir $views_dir
 
+# Pick the database
+# The placed views let the top start before the partition is routed. Their clocks are ideal, so their
+# arcs hold no insertion delay. The final views come from the routed and filled database, with the tree's
+# latency in every arc.
+if {$source eq "placed"} {
+  set database $build_dir/8_detail_place.odb
+} elseif {$source eq "final"} {
+  set database $build_dir/final/$design.odb
+  set ::clock_tree_built 1
+} else {
+  error "views: no source $source"
+}
+
 if {$view eq "abstract"} {
-  # Read the placed partition
+  # Read the partition
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
   }
-  read_db $build_dir/$stage.odb
+  read_db $database
 
   # Write the abstract
   # The top sees the signal pins on M4, the M6 straps as supply pins, and M1 to M6 blocked over the whole
-  # partition. The placement alone has no signal wires yet, but the routed partition will use every one of
-  # these layers.
+  # partition. The placed partition has no signal wires yet, but the routed one uses every one of these
+  # layers.
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  puts "views: wrote $views_dir/$design.lef from $stage"
+  puts "views: wrote $views_dir/$design.lef from $database"
+
+  # Write the netlist with the final abstract
+  if {$source eq "final"} {
+    write_verilog $views_dir/$design.v
+    puts "views: wrote $views_dir/$design.v"
+  }
 } elseif {$view in $view_corners} {
   # Read one corner
   # With several corners loaded in one session, every view would get the slow corner's clock to output.
   foreach lib [concat [dict get $corner_libs $view] $macro_libs] {
     read_liberty $lib
   }
-  read_db $build_dir/$stage.odb
+  read_db $database
 
   # Read the constraints
   # The constraints leave the ports' driving cell out while LFE_VIEW is set, since the timing model would
@@ -33,14 +53,35 @@ if {$view eq "abstract"} {
   foreach sdc $sdc_files {
     read_sdc $sdc
   }
-  source $platform_dir/setRC.tcl
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Estimate or extract the wires
+  if {$source eq "placed"} {
+    source $platform_dir/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    write_spef $views_dir/${design}_$view.spef
+    puts "views: wrote $views_dir/${design}_$view.spef"
+  }
 
   # Write the timing view
-  estimate_parasitics -placement
   set lib $views_dir/${design}_$view.lib
   write_timing_model -library_name ${design}_$view -cell_name $design $lib
-  puts "views: wrote $lib from $stage at the $view corner"
+  puts "views: wrote $lib from $database at the $view corner"
+
+  # Record the insertion delay that the top balances to
+  # The arrivals count from the clock pin, with the constraints' derates and no driving cell.
+  if {$source eq "final"} {
+    record_clock_insertion $build_dir/reports/clock_insertion.txt $view
+  }
+
+  # Write the constraints as read, once
+  # The mode is the functional one and the clocks are propagated. The ports have no driving cell.
+  if {$source eq "final" && $view eq "slow"} {
+    write_sdc -no_timestamp $views_dir/$design.sdc
+    puts "views: wrote $views_dir/$design.sdc"
+  }
 } else {
   error "views: no view $view"
 }

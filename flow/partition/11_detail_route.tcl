@@ -1,0 +1,34 @@
+# Partition detailed route
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage_corners 10_global_route
+set block [ord::get_db_block]
+
+# Route in detail
+# The guides come from the global route saved with the stage.
+read_guides $build_dir/10_global_route.guide
+set violations_report $build_dir/reports/11_route_drc.rpt
+detailed_route -output_drc $violations_report
+
+# Count the violations left
+drt::check_drc -output_file $violations_report
+set violations [count_markers $violations_report]
+puts "route: $violations violations after detailed routing"
+if {$violations > 0} {
+  error "route: $violations violations left (see $violations_report)"
+}
+
+# Check antennas on the routed wires
+set antennas [check_antennas -report_file $build_dir/reports/11_antenna.rpt]
+puts "route: $antennas antenna violations"
+if {$antennas > 0} {
+  error "route: $antennas antenna violations (see $build_dir/reports/11_antenna.rpt)"
+}
+
+save_stage 11_detail_route
+
+# Report timing on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_wire_length -detailed_route -summary
+report_stage_timing 11

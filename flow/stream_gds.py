@@ -1,0 +1,130 @@
+# Layout stream to GDS
+
+import argparse
+import collections
+import re
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lyt", required=True)
+parser.add_argument("--lef", action="append", default=[], help="technology LEF first")
+parser.add_argument("--gds", action="append", default=[])
+parser.add_argument("--black-box", action="append", default=[], help="a macro that has no layout")
+parser.add_argument("--pin-datatype", type=int, required=True)
+parser.add_argument("--metal-datatype", type=int, required=True)
+parser.add_argument("--via-layer", action="append", type=int, default=[])
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# Read the DEF with the platform's layer map
+# The LEF files are given by absolute path. The technology file's own paths count from the DEF's folder,
+# and a via whose LEF is not found is dropped with a warning only.
+technology = db.Technology()
+technology.load(args.lyt)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = args.lef
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(args.def_file, options)
+top = layout.top_cell()
+print(f"stream: read {args.def_file}, top cell {top.name}, {top.child_instances()} instances")
+
+# Read the cells' layouts
+library = db.Layout()
+for gds in args.gds:
+    library.read(gds)
+    print(f"stream: read {gds}")
+if abs(library.dbu - layout.dbu) > 1e-9:
+    sys.exit(f"stream: cell layouts have a database unit of {library.dbu}, the DEF {layout.dbu}")
+
+# Find the cells that the LEF files define
+# Every other cell below the top holds a via.
+macros = set()
+for lef in args.lef:
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macros.add(words[1])
+
+# Replace each cell's abstract with its layout
+# A black box keeps an empty cell, so the checks take it as its LEF pins.
+missing = []
+replaced = 0
+for cell in list(layout.each_cell()):
+    name = cell.name
+    if cell.cell_index() == top.cell_index() or name not in macros:
+        continue
+    if name in args.black_box:
+        cell.clear()
+        print(f"stream: {name} has no layout and stays an empty cell")
+        continue
+    if not library.has_cell(name):
+        missing.append(name)
+        continue
+    cell.clear()
+    cell.copy_tree(library.cell(name))
+    replaced += 1
+if missing:
+    sys.exit(f"stream: no layout for {len(missing)} cells: {' '.join(sorted(missing))}")
+print(f"stream: {replaced} cells take their layout")
+
+# Copy the pin shapes to the drawn metal
+# The DEF reader puts the ports on the pin datatype only, where neither the rule deck nor a wire of the
+# level above sees them.
+copied = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != args.pin_datatype:
+        continue
+    metal = layout.layer(info.layer, args.metal_datatype)
+    for shape in top.shapes(index).each():
+        top.shapes(metal).insert(shape)
+        copied += 1
+print(f"stream: {copied} pin shapes copied to datatype {args.metal_datatype}")
+
+# Check that every via of the DEF came through
+# The DEF reader drops a via whose definition it lacks with a warning only. Each via placed in the DEF's
+# routing must be an instance of that via's cell in the top cell.
+keywords = {"RECT", "MASK", "NEW", "VIRTUAL", "POLYGON", "DO", "BY", "STEP"}
+expected = collections.Counter()
+section = None
+with open(args.def_file) as handle:
+    for line in handle:
+        words = line.split()
+        if words and words[0] in ("NETS", "SPECIALNETS"):
+            section = words[0]
+        elif words[:2] in (["END", "NETS"], ["END", "SPECIALNETS"]):
+            section = None
+        elif section:
+            for name in re.findall(r"\)\s+([A-Za-z_][\w\[\]]*)", line):
+                if name not in keywords:
+                    expected[name] += 1
+placed = collections.Counter()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("VIA_"):
+        count = instance.na * instance.nb if instance.is_regular_array() else 1
+        placed[name[len("VIA_"):]] += count
+lost = {name: count - placed[name] for name, count in expected.items() if placed[name] < count}
+if lost:
+    sys.exit(f"stream: {sum(lost.values())} vias of the DEF are missing: "
+             + ", ".join(f"{name} {count}" for name, count in sorted(lost.items())))
+print(f"stream: all {sum(expected.values())} vias of the DEF are placed, of {len(expected)} kinds")
+for via in args.via_layer:
+    index = layout.find_layer(via, 0)
+    count = 0
+    if index is not None:
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            count += 1
+            shapes.next()
+    if count == 0:
+        sys.exit(f"stream: no via shapes on layer {via}/0 of the top cell")
+    print(f"stream: {count} via shapes on layer {via}/0")
+
+layout.write(args.out)
+print(f"stream: wrote {args.out}")
