@@ -130,9 +130,9 @@ Second review
    * - R2-4
      - The drop along the partition's M6 straps between top M7 feeds is counted at neither level.
      - medium
-     - Open. The partition's drop is to be measured from the V6 sites of the sparsest M7 pattern over
-       it.
-     - Not built yet (grid work)
+     - The partition's IR run is fed only at the V6 sites where the top's M7 straps cross its M6 pins,
+       in the copy with the fewest crossings (P2).
+     - run r11 (sign-off power and IR of the partition, 0.378% on VDD against 0.7%)
    * - R2-5
      - A reset that asserts asynchronously gates the handshake outputs between clock edges.
      - medium

@@ -212,7 +212,128 @@ QUEUE_DEPTH    Partition, synth/placed  Top, placed        Total placed
 Every depth in the range leaves the total under 118,000, so ``QUEUE_DEPTH`` is 24, the nearest. The
 clock trees and hold repair add cells later, which these counts leave out.
 
-Floorplan, clock tree and power grid
-------------------------------------
+Partition floorplan
+-------------------
 
-These sections are completed from the first synthesis and placement.
+The partition's core holds its synthesized cells and its four SRAMs at 54% utilization, with a height
+of 0.93 of its width, close to the tile of the top floorplan. At ``QUEUE_DEPTH`` 24 the first synthesis
+gives 15,515 cells of 2,758.7 um2, and the four ``fakeram_256x128`` take 4 x 16.72 x 84.0 = 5,617.9 um2:
+
+=================================  ======================================================
+Quantity                           Value
+=================================  ======================================================
+Core area                          (2,758.7 + 5,617.9) / 0.54 = 15,512 um2
+Core W x H                         129.168 x 120.150 um, on whole sites and rows
+Margin, core to die                2.16 um, a whole number of rows, sites and M4 tracks
+Partition (die) W x H              133.488 x 124.470 um
+=================================  ======================================================
+
+The four SRAMs stand on the core's bottom edge in two mirrored pairs (MY, R0, MY, R0), so the pins of
+each pair face an 18 um channel that holds the two bank arbiters and the SRAMs' address and data
+registers. The bank queues, prefix compare and result merge fill the rows above, and every port is on
+the east edge on M4, grouped from the bottom up as results, request lane 0, request lane 1, clock and
+reset, table port and scan. The partition routes on M2 to M6.
+
+The scan-swapped, placed partition holds 17,289 cells (run r01 at ``QUEUE_DEPTH`` 24), which taps,
+the clock tree and repair raise as the later runs in runs/ record.
+
+Top floorplan
+-------------
+
+The L is drawn as its bounding box on a grid of partition-sized tiles, with the notch blocked for
+placement and on M1 to M9. Each tile pitch is the partition's size plus a 12 um channel, rounded down to
+whole sites across and whole rows up, so no channel is wider than 12 um:
+
+==================================  ====================================================
+Quantity                            Value
+==================================  ====================================================
+Tile pitch across                   133.488 + 12 = 145.476 um (whole sites)
+Tile pitch up                       124.470 + 12 = 136.350 um (whole rows)
+Channels                            11.988 um across, 11.880 um up
+Bounding box                        2 x 145.476 + 133.488 = 424.440 um wide,
+                                    2 x 136.350 + 124.470 + 11.880 = 409.050 um tall
+Notch                               278.964 x 260.820 um, from (145.476, 148.230)
+L area                              173,619 - 72,760 = 100,859 um2
+==================================  ====================================================
+
+P0 and P1 stand up the vertical arm in R0, so their pin edges face the channel along the notch. P2 and
+P3 lie along the horizontal arm in MY, so P2's pins face the corner tile and P3's the channel between
+P2 and P3. The horizontal arm stands one channel above the bottom edge: the first floorplan, without
+that channel, overflowed by 577 tracks in the channel above P2 (run r03), so the buses to P3 are split
+between the channel above P2 and the channel below the arm.
+
+The key pins lie on both notch edges within 60 um of the inside corner, lanes 0 and 1 on the west edge
+and lanes 2 and 3 with ``key_ready`` on the south edge, with ``core_clk`` at the corner. The result pins
+leave on the corner tile's bottom edge, and the control, management, reset and test pins on its left
+edge. The four next-hop SRAMs stand on the corner tile's bottom edge in two mirrored pairs around a
+20 um channel, above a strip of rows for the result registers.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input is registered at the partition's edge and every output comes from a register.
+The top's side of each bus is therefore a register at the inside corner, a wire of up to about 290 um
+(to P3's far pins, or up the vertical arm to P0's) with its repeaters, and the partition's pin. The
+partition's views allow 60% of the period (706 ps) for that outside part, and leave 40% (470 ps) for the
+pin to the first register inside, which needs only the pin's buffer and the register's setup. The top's
+placed timing on these views (runs in runs/) shows whether the outside part fits.
+
+Clock tree
+----------
+
+``core_clk`` enters at the inside corner. At the top, a trunk drives one leg to each partition's clock
+pin and one to the root of the corner tile's own tree, and the near legs (P1, P2, corner tile) are
+delayed to match the far ones (P0, P3). The top's registers are balanced to the partition's insertion
+delay, measured from its clock pin in its own layout.
+
+Each partition has its own tree, built on M5 resistance from low-Vt buffers with a skew bound of 30 ps.
+The four SRAM clock pins are taken off the clock net before the tree is built and hung on leaf
+buffers of the register tree afterwards, so they are clocked with the registers rather than on a
+separate macro tree. In run r10 the partition's registers were clocked a mean 194.3 ps after its clock
+pin at the slow corner, 144.7 ps at the typical and 117.2 ps at the fast corner, and the SRAM clock pins
+at 200.5, 149.5 and 120.8 ps, with 20.0 ps of skew at sign-off. The sign-off command reads 221.2 ps at
+the slow corner, because it adds the driving cell at the clock port. These are the figures that the top's legs must match. ``mgmt_clk``
+has a small tree of its own at the left edge.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% of the supply on each rail at 1.25 times the virus power, that is 2.4% at the virus
+power. It is shared as 0.7% inside a partition, measured from its M6 pins, and 1.7% at the top, from the
+bumps to the partition pins and the top's own cells. The sign-off command measures drop on the virus
+run's activity at the typical corner.
+
+=========  ============  ==============================================================
+Level      Layers        Use
+=========  ============  ==============================================================
+partition  M1, M2        rails
+partition  M5, M6        straps at 5.4 um pitch; an M5 grid at 2.7 um over each SRAM
+                         reaches its M4 supply pins; the M6 straps are the power pins
+top        M1, M2, M5,   the same in the corner tile and the channels
+           M6
+top        M7            0.544 um straps at a 20.16 um pitch over the whole L, joined to
+                         the partitions' M6 pins by V6, sparse so that buses over the
+                         partitions keep most M7 tracks
+top        M8, M9        power only, 1.6 um straps at a 10 um pitch under the bumps
+=========  ============  ==============================================================
+
+Bumps lie on a 50 um array over the whole L, VDD and VSS in a checkerboard, each on a 16 um pad over
+the M9 straps, and the sign-off sources are points on the M9 straps under each pad.
+
+The power estimate behind the grid counts each SRAM as accessed every cycle: 3.2 mW for each
+256x128 and 1.9 mW for each 256x64, so 12.8 mW of SRAM in a partition and 7.6 mW at the top. With
+about 22 mW of logic and clock in a partition and 17 mW at the top, the block draws about 35 mW a
+partition and 25 mW at the top, 165 mW in all, or 1.6 W/mm2 over the L's 0.101 mm2. At 0.7 V that
+is about 236 mA, or 11 to 14 mA for each of a rail's bumps. The sign-off run's power report replaces
+these estimates, and the Liberty views of the SRAMs, which give about 2.42 mW whenever the SRAM is
+clocked, are raised to the figures above by ``power.macro_mw`` (0.78 mW for each 256x128, none for
+the 256x64).
+
+The partition's M6 straps are fed in silicon only where the top's M7 straps cross them, every
+20.16 um, so a partition measured from its whole M6 pins would leave out the drop along each M6 strap
+between two feeds (design review R2-4). The partition's sign-off run is therefore fed only at the V6
+sites where the top's M7 straps cross its M6 pins in P2, the copy with the fewest crossings (six columns
+of each net, its pin edge 18.3 um beyond the last). ``make ir-sources-partition`` finds those sites in the
+top's grid. In run r11 the virus run's drop was 0.378% on VDD and 0.366% on VSS, against 0.293% and
+0.289% when fed over the whole pins, and the partition drew 15.58 mW, 12.83 mW of it in its SRAMs (an
+estimate, on the typical-only SRAM view).
