@@ -3,6 +3,9 @@
 BUILD ?= build
 DESIGNS := lfe_partition lfe_top
 
+# OpenROAD-flow-scripts, whose ASAP7 platform holds the kit's views
+export FLOW_HOME ?= /opt/orfs/flow
+
 # Read a design's RTL list from its description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
