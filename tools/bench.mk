@@ -89,3 +89,61 @@ bench-always:
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
+
+# Four-state reset check of the top
+# The simulator runs the RTL from X with every input known, and each case in tests/cases/reset_x_*.patch is
+# a bad RTL variant that the check must fail.
+RESET_X_DIR ?= $(BUILD)/verif_reset_x
+RESET_X_SIM = $(BENCH_POPPY) sim -f {files} --top {top} --seed $(BENCH_SEED) --timescale 1ns/1ps \
+  --threads 1 --build-threads $(BENCH_THREADS) --cache $(RESET_X_DIR)/cache
+RESET_X = python3 scripts/reset_x_sim.py --design designs/lfe_top.json --bench tb/lfe_reset_x_tb.sv \
+  $(foreach model,$(BENCH_MODELS),--model $(model)) $(foreach library,$(BENCH_CELL_LIBS),--library $(library)) \
+  --simulator '$(RESET_X_SIM)'
+
+.PHONY: reset-x reset-x-cases
+reset-x:
+	$(RESET_X) --out $(RESET_X_DIR)/rtl
+
+reset-x-cases:
+	@for case in tests/cases/reset_x_*.patch; do \
+	  $(RESET_X) --out $(RESET_X_DIR)/$$(basename $$case .patch) --case $$case || exit 1; \
+	done
+
+# Scan shift simulation of a placed netlist
+# The script traces every chain from scan_in to scan_out and then shifts a random pattern through all chains
+# at once in the simulator, with the kit's cell models and no timing. Each case in tests/cases/scan_shift_*.case
+# breaks one chain in a copy of the netlist, which the check must fail.
+SCAN_DIR ?= $(BUILD)/verif_scan
+SCAN_CELL_LIBS ?= $(BENCH_CELL_LIBS) $(wildcard $(BENCH_CELL_DIR)/empty.v)
+SCAN_SIM = $(BENCH_POPPY) sim -f {files} --top {top} --seed $(BENCH_SEED) --timescale 1ns/1ps -nospecify \
+  --threads 1 --build-threads $(BENCH_THREADS) --cache $(SCAN_DIR)/cache
+scan_shift = python3 scripts/scan_shift_sim.py $(foreach netlist,$(1),--netlist $(netlist)) --top $(2) \
+  $(foreach model,$(3),--model $(model)) $(foreach library,$(SCAN_CELL_LIBS),--library $(library)) \
+  $(foreach clock,$(4),--clock $(clock)) --hold scan_en=1 --hold test_mode=1 $(foreach reset,$(5),--hold $(reset)=1) \
+  --simulator '$(SCAN_SIM)'
+
+# Partition: the placed netlist, or another stage's with SCAN_PARTITION_NETLIST
+SCAN_PARTITION_NETLIST ?= $(BUILD)/lfe_partition/8_detail_place.v
+SCAN_PARTITION = $(call scan_shift,$(SCAN_PARTITION_NETLIST),lfe_partition,sim/fakeram_256x128.v,core_clk,core_rst_n)
+
+# Top: its netlist first, then the partition's, for all 17 chains
+SCAN_TOP_NETLIST ?= $(BUILD)/lfe_top/final/lfe_top.v
+SCAN_TOP = $(call scan_shift,$(SCAN_TOP_NETLIST) $(SCAN_PARTITION_NETLIST),lfe_top,$(BENCH_MODELS),\
+  core_clk mgmt_clk,core_rst_n mgmt_rst_n)
+
+.PHONY: scan-shift-partition scan-shift-partition-cases scan-shift-top scan-shift-top-cases
+scan-shift-partition:
+	$(SCAN_PARTITION) --out $(SCAN_DIR)/partition
+
+scan-shift-partition-cases:
+	@for case in tests/cases/scan_shift_*.case; do \
+	  $(SCAN_PARTITION) --out $(SCAN_DIR)/partition_$$(basename $$case .case) --case $$case || exit 1; \
+	done
+
+scan-shift-top:
+	$(SCAN_TOP) --out $(SCAN_DIR)/top
+
+scan-shift-top-cases:
+	@for case in tests/cases/scan_shift_*.case; do \
+	  $(SCAN_TOP) --out $(SCAN_DIR)/top_$$(basename $$case .case) --case $$case || exit 1; \
+	done
