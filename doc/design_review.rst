@@ -46,6 +46,8 @@ First review
      - Shift holds only ``test_mode``; ``scan_en`` is free and timed as an input. Chain 16 holds the
        ``mgmt_clk`` flip-flops and no chain mixes clocks.
      - ``signoff run --only timing`` at both levels in func and shift; the scan shift simulation
+       (``make -f tools/bench.mk scan-shift-partition``, the partition's four chains; ``scan-shift-top``
+       once the top is stitched)
    * - DR-5
      - A half-row write into an SRAM without a write mask overwrites the live entry, or loses data in
        a read-modify-write. The kit's model, which ORs writes, hides it.
@@ -64,14 +66,16 @@ First review
        idle cycle never completes, and copies written apart disagree.
      - medium
      - A record write goes to all four copies in one retirement cycle, after waiting at most 32 cycles.
-     - bench run ``test=nexthop``, record writes during four keys a cycle
+     - bench run ``test=nexthop``, record writes during four keys a cycle, each taking its retirement
+       cycle 28 to 38 cycles later than with few results
    * - DR-8
      - A port could accept a transfer at the edge after its reset asserted, and the management side
        did not see a core reset.
      - medium
      - Handshake outputs are gated by the synchronized reset. The core reset is synchronized into the
        management domain, where requests complete with ``ctl_err`` while it is asserted.
-     - bench run ``test=reset``, each reset alone in mid-traffic and mid-handshake
+     - bench run ``test=reset``, each reset alone in mid-traffic and mid-handshake, and reset pulses in
+       test mode; the four-state reset simulation (``make -f tools/bench.mk reset-x``)
    * - DR-9
      - A second move decision waited behind a running move far beyond 7 cycles, and a target without
        hysteresis sent its group back.
@@ -137,7 +141,8 @@ Second review
      - A reset that asserts asynchronously gates the handshake outputs between clock edges.
      - medium
      - Reset assertion is synchronized too, so handshake outputs change only on clock edges.
-     - bench run ``test=reset``; crossings check of the sign-off run (not run yet)
+     - bench run ``test=reset``; the four-state reset simulation (``make -f tools/bench.mk reset-x``);
+       crossings check of the partition's sign-off run (run r10)
 
 Later changes
 -------------
@@ -158,4 +163,5 @@ Later changes
      - medium
      - Each partition registers ``scan_en`` at its edge and drives its SE pins and clock-gate test
        enables from that register. The tester raises ``scan_en`` one cycle before the first shift.
-     - Partition placement (run r03 and later), the scan swap stage's check of the register's loads
+     - Partition placement (run r03 and later), the scan swap stage's check of the register's loads; the scan shift
+       simulation, with ``scan_en`` high from before the first shift
