@@ -158,16 +158,21 @@ include scripts/checks.mk
 include tools/bench.mk
 
 # Everything that CI runs
-# The sign-off command judges the bench on the RTL at each level, then the partition goes through
-# placement with its checks and the top's constraints are held to the early rules on its netlist.
-.PHONY: ci ci-function ci-early-top
-ci: ci-function flow-partition ci-early-top
+# The sign-off command judges the bench, its coverage and its mutants on the RTL at each level, then the
+# partition goes through placement with its checks and the top's constraints are held to the early rules
+# on its netlist. The own checks' bad inputs run too.
+.PHONY: ci ci-function ci-early-top ci-cases
+ci: ci-function flow-partition ci-early-top ci-cases
 
 ci-function:
-	signoff run signoff/lfe_partition.toml --only $(CI_CHECKS)
-	signoff run signoff/lfe_top.toml --only $(CI_CHECKS)
+	signoff run signoff/lfe_partition.toml --only $(CI_CHECKS) -j $(THREADS)
+	signoff run signoff/lfe_top.toml --only $(CI_CHECKS) -j $(THREADS)
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+
+ci-cases: check-slvt-cases check-cell-count-cases check-utilization-cases check-flat-timing-cases \
+  check-ir-maps-cases
+	$(MAKE) -f tools/bench.mk reset-x reset-x-cases scan-shift-partition scan-shift-partition-cases
 
 # Synthesize the top against the placed partition views, so that CI needs no routed partition
 ci-early-top: views-placed-partition
