@@ -62,3 +62,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - not run
      - not run
      - VDD 0.378%, VSS 0.366% (limit 0.7%)
+   * - r12
+     - partition, 0f2a593, layout of r10
+     - full sign-off, SIGNOFF PASS
+     - +130.6 (func, SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - die 133.5 x 124.5 um, 19,591 cells
