@@ -162,7 +162,7 @@ include tools/bench.mk
 # partition goes through placement with its checks and the top's constraints are held to the early rules
 # on its netlist. The own checks' bad inputs run too.
 .PHONY: ci ci-function ci-early-top ci-cases
-ci: ci-function flow-partition ci-early-top ci-cases
+ci: ci-function flow-partition ci-early-top ci-cases check-top-cases
 
 ci-function:
 	signoff run signoff/lfe_partition.toml --only $(CI_CHECKS) -j $(THREADS)

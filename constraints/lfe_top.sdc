@@ -37,6 +37,19 @@ set key_budget [expr {$functional ? 470 : $core_share}]
 set result_budget [expr {$functional ? 650 : $core_share}]
 set control_budget [expr {$functional ? 4500 : $mgmt_share}]
 
+# Count bounds from a port as its delay counts
+# A port's delay counts from the mean register clock arrival, so a bound that starts at a port adds that
+# arrival. With ideal clocks it is zero. Where the slow and fast corners are loaded together, as in the
+# layout flow, the slow corner's arrival is taken, which is the later one.
+if {[catch {mean_clock_arrival core_clk} core_arrival]} {
+  set core_arrival [mean_clock_arrival core_clk slow]
+}
+if {[catch {mean_clock_arrival mgmt_clk} mgmt_arrival]} {
+  set mgmt_arrival [mean_clock_arrival mgmt_clk slow]
+}
+set core_port_bound [expr {$core_period + $core_arrival}]
+set mgmt_port_bound [expr {$mgmt_period + $mgmt_arrival}]
+
 # core_clk: parser interface
 set key_inputs [get_ports {key_valid[*] key_data[*] key_tag[*]}]
 set_input_delay {*}$core_outside -max $key_budget $key_inputs
@@ -97,9 +110,9 @@ if {$functional} {
   # period of the pin's own clock, counted from its delay, keeps each pin's path to its synchronizer short,
   # so that a new level is sampled within a cycle of reaching the block. Hold means nothing on an
   # asynchronous pin. The outputs that a reset gates keep their own budgets.
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [all_registers -data_pins]
+  set_max_delay $core_port_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [all_registers -data_pins]
   set_false_path -hold -from [get_ports core_rst_n] -to [all_registers -data_pins]
-  set_max_delay $mgmt_period -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [all_registers -data_pins]
+  set_max_delay $mgmt_port_bound -ignore_clock_latency -from [get_ports mgmt_rst_n] -to [all_registers -data_pins]
   set_false_path -hold -from [get_ports mgmt_rst_n] -to [all_registers -data_pins]
 }
 
@@ -130,18 +143,20 @@ set core_inputs_into_mgmt [reached_pins $core_inputs mgmt_clk]
 # no known edge. Each such path is bounded by one mgmt_clk period from its delay, as if its end were on
 # mgmt_clk. The bound names the capturing clock, not the register pins, so that it covers the clock gates'
 # enables too, which are no register pins. Hold has no meaning across the clocks.
-set_max_delay $mgmt_period -ignore_clock_latency -from [get_clocks mgmt_clk] -through $mgmt_inputs \
+set_max_delay $mgmt_port_bound -ignore_clock_latency -from [get_clocks mgmt_clk] -through $mgmt_inputs \
   -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks mgmt_clk] -through $mgmt_inputs -to [get_clocks core_clk]
 
 # Bound the core inputs into mgmt_clk
 # As above, the other way, by one core_clk period from the input's delay. Such paths appear once scan flops
 # on mgmt_clk take scan_en, and in shift through the reset bypass, which takes core_rst_n to the management
-# side's synchronizer of the core reset.
+# side's synchronizer of the core reset. The bound names the launching clock, because scan_en also has a
+# delay on mgmt_clk, whose paths to the management flops are timed as usual.
 if {[llength $core_inputs_into_mgmt]} {
   # Bound the core inputs that reach management flops
-  set_max_delay $core_period -ignore_clock_latency -from $core_inputs -to $core_inputs_into_mgmt
-  set_false_path -hold -from $core_inputs -to $core_inputs_into_mgmt
+  set_max_delay $core_port_bound -ignore_clock_latency -from [get_clocks core_clk] -through $core_inputs \
+    -to $core_inputs_into_mgmt
+  set_false_path -hold -from [get_clocks core_clk] -through $core_inputs -to $core_inputs_into_mgmt
 }
 
 # Find the data pins that the other clock's registers reach

@@ -44,6 +44,33 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 717 H 87 V (first), 10 H 13 V (second)
      - not run
      - 406.3 x 392.0 um box (second), 38,282 cells
+   * - r20
+     - top, real netlist on the placed partition views
+     - global route
+     - +63.5
+     - 0
+     - +27.3
+     - 7 H 37 V (corner crossing), 318 V (notch channel), 12 H 356 V (die)
+     - not run
+     - 424.440 x 409.050 um box, 46,788 cells
+   * - r21
+     - top, channels at the inside corner without rows
+     - global route
+     - +67.8 (placed), +82.7 (global route)
+     - 0
+     - +48.6
+     - 0 at the corner, 3 H (die)
+     - not run
+     - 424.440 x 409.050 um box, 47,890 cells
+   * - r22
+     - top, on the routed partition views
+     - GDS
+     - +64.9 (placed), +45.3 (routed, flow extraction)
+     - 0
+     - +3.0 (fast, routed)
+     - 1 V (one gcell at the corner), 5 H 1 V (die)
+     - 0 router, 0 antenna
+     - 424.440 x 409.398 um box, L 100,974 um2, 53,703 cells
    * - r10
      - partition, cd9b24e with the stages of this commit
      - GDS and full sign-off

@@ -2,6 +2,7 @@
 """Top floorplan check."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -102,6 +103,25 @@ def read_guide_layers(path):
     return layers
 
 
+def read_scan_report(path):
+    """Read the stitched chains: each chain's entry and its flops in order."""
+    chains = {}
+    chain = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"chain (\d+): (.*?) to (scan_out\[\d+\]), (\d+) top flops", line)
+            if line.startswith("#"):
+                continue
+            if match:
+                chain = int(match.group(1))
+                chains[chain] = {"entry": match.group(2), "exit": match.group(3), "count": int(match.group(4)), "flops": []}
+            elif line.startswith("  ") and chain is not None:
+                chains[chain]["flops"].append(line.strip().replace("\\", ""))
+            elif line.strip():
+                raise ValueError("%s: unparsed line %r" % (path, line.rstrip()))
+    return chains
+
+
 class Checker:
     """Count and print each check as it runs."""
 
@@ -122,6 +142,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the top flow's settings.tcl")
     parser.add_argument("--partition-lef", required=True, help="the partition's abstract LEF")
     parser.add_argument("--guide", help="global route guides, for the layers used")
+    parser.add_argument("--scan-report", help="the stitched chains, from the scan stitch stage")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -208,12 +229,19 @@ def main():
                   "%s, want %s" % ([sram[3] for sram in srams], want_orients))
 
     # Notch blocked for placement and on every routing layer
+    # The key pins' layers may stand back from the edge that holds the pins, by the setting's clearance only
     notch = [corner_x, corner_y, die[2], die[3]]
-    covering = {kind for kind, rect in blockages if rect[0] <= notch[0] + tolerance and rect[1] <= notch[1] + tolerance
+    clearance = float(settings.get("notch_pin_clearance", "0"))
+    slack_x = {settings.get("key_west_layer"): clearance}
+    slack_y = {settings.get("key_south_layer"): clearance}
+    covering = {kind for kind, rect in blockages
+                if rect[0] <= notch[0] + tolerance + slack_x.get(kind, 0.0)
+                and rect[1] <= notch[1] + tolerance + slack_y.get(kind, 0.0)
                 and rect[2] >= notch[2] - tolerance and rect[3] >= notch[3] - tolerance}
     missing = [kind for kind in ["PLACEMENT"] + LAYER_ORDER if kind not in covering]
-    checker.check("notch blocked for placement and every layer", not missing,
-                  "notch %.3f %.3f to %.3f %.3f, missing %s" % (*notch, missing or "none"))
+    checker.check("notch blocked for placement and every layer", not missing and clearance <= 0.2,
+                  "notch %.3f %.3f to %.3f %.3f, pin layers %.3f um back, missing %s"
+                  % (*notch, clearance, missing or "none"))
     in_notch_rows = [row for row in rows if row[2] > notch[0] + tolerance and row[1] >= notch[1] - tolerance]
     checker.check("no row in the notch", not in_notch_rows, "%d rows reach into it" % len(in_notch_rows))
     in_notch_cells = [name for name, (component_master, x, y, orient) in components.items()
@@ -265,6 +293,39 @@ def main():
         high = sorted(layer for layer in layers if layer not in LAYER_ORDER
                       or LAYER_ORDER.index(layer) > LAYER_ORDER.index(top_layer))
         checker.check("global routes at or below M7", not high, "layers %s" % " ".join(sorted(layers)))
+
+    # Scan chains
+    if args.scan_report:
+        chains = read_scan_report(args.scan_report)
+        core_chains = int(settings.get("core_chains", "16"))
+        partition_chains = int(settings.get("partition_chains", "4"))
+        checker.check("scan chains", sorted(chains) == list(range(core_chains + 1)),
+                      "%d chains, want %d" % (len(chains), core_chains + 1))
+        wrong = []
+        for index, chain in sorted(chains.items()):
+            if index < core_chains:
+                want = "u_partition_%d scan_out[%d]" % (index // partition_chains, index % partition_chains)
+            else:
+                want = "scan_in[%d]" % index
+            if chain["entry"] != want or chain["exit"] != "scan_out[%d]" % index:
+                wrong.append("chain %d from %s to %s" % (index, chain["entry"], chain["exit"]))
+        checker.check("scan chains enter and leave at their ports", not wrong, "%d wrong %s" % (len(wrong), wrong[:2]))
+        patterns = settings.get("scan_first_stage_patterns", "*sync*").split()
+        ends = ["chain %d ends on %s" % (index, chain["flops"][-1]) for index, chain in sorted(chains.items())
+                if not chain["flops"] or any(fnmatch.fnmatchcase(chain["flops"][-1], pattern) for pattern in patterns)]
+        checker.check("no chain ends on a synchronizer flop", not ends, "%d %s" % (len(ends), ends[:2]))
+        lengths = [len(chains[index]["flops"]) for index in range(core_chains) if index in chains]
+        checker.check("core_clk chains balanced", lengths and max(lengths) - min(lengths) <= 1,
+                      "%s to %s flops" % (min(lengths, default=0), max(lengths, default=0)))
+        listed = [flop for chain in chains.values() for flop in chain["flops"]]
+        scan_flops = {name.replace("\\", "") for name, (component_master, x, y, orient) in components.items()
+                      if component_master.startswith("SDF")}
+        twice = len(listed) - len(set(listed))
+        missing = sorted(scan_flops - set(listed))
+        unknown = sorted(set(listed) - scan_flops)
+        checker.check("every scan flop on one chain", not twice and not missing and not unknown,
+                      "%d scan flops, %d listed twice, %d on no chain, %d not in the layout %s"
+                      % (len(scan_flops), twice, len(missing), len(unknown), (missing + unknown)[:2]))
 
     print("check_top_floorplan: %d checks, %d misses" % (checker.count, checker.misses), flush=True)
     return 1 if checker.misses else 0

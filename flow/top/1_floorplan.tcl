@@ -19,21 +19,29 @@ if {[llength $partitions] != 4 || [llength $srams] != 4} {
 }
 
 # Size the tiles from the partition
-# Tile pitches are W and H plus the channel, cut down to whole sites across and whole rows up, so every
-# channel is at most channel_width wide.
+# Tile pitches are W and H plus the channel, cut down to whole sites across and, up the vertical arm, to
+# whole M4 tracks, so every channel is at most channel_width wide. The partition's pins are M4 stubs on
+# its own M4 tracks, and they reach the top's tracks only where the partition stands a whole number of
+# M4 pitches up, which a pitch of whole rows missed (run r22).
 set master [[lindex $partitions 0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
 set site_dbu [to_dbu $site_width]
-set row_dbu [to_dbu $row_height]
-set pitch_x [expr {$site_dbu * (($width + [to_dbu $channel_width]) / $site_dbu)}]
-set pitch_y [expr {$row_dbu * (($height + [to_dbu $channel_width]) / $row_dbu)}]
-set arm_offset [expr {$lower_channel ? $pitch_y - $height : 0}]
+set track_dbu [to_dbu $pin_track_pitch]
+set channel [to_dbu $channel_width]
+set pitch_x [expr {$site_dbu * (($width + $channel) / $site_dbu)}]
+set arm_offset [expr {$lower_channel ? $track_dbu * ($channel / $track_dbu) : 0}]
+set vertical_y [dict create 0 $arm_offset]
+for {set tile 1} {$tile <= 2} {incr tile} {
+  set below [dict get $vertical_y [expr {$tile - 1}]]
+  dict set vertical_y $tile [expr {$track_dbu * (($below + $height + $channel) / $track_dbu)}]
+}
 set die_width [to_microns [expr {2 * $pitch_x + $width}]]
-set die_height [to_microns [expr {2 * $pitch_y + $height + $arm_offset}]]
-puts [format "floorplan: partition W %.3f H %.3f um, channels %.3f across and %.3f up" \
+set die_height [to_microns [expr {[dict get $vertical_y 2] + $height}]]
+puts [format "floorplan: partition W %.3f H %.3f um, channels %.3f across and %.3f and %.3f up" \
   [to_microns $width] [to_microns $height] [to_microns [expr {$pitch_x - $width}]] \
-  [to_microns [expr {$pitch_y - $height}]]]
+  [to_microns [expr {[dict get $vertical_y 1] - $arm_offset - $height}]] \
+  [to_microns [expr {[dict get $vertical_y 2] - [dict get $vertical_y 1] - $height}]]]
 puts [format "floorplan: die %.3f x %.3f um, corner tile %.3f x %.3f um" $die_width $die_height \
   [to_microns $width] [to_microns $height]]
 
@@ -47,30 +55,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place the partitions
 # With the lower channel open, the horizontal arm stands one channel up from the bottom edge and the
-# vertical arm and the notch move up with it.
+# vertical arm and the notch move up with it. The partitions are placed directly in the database, because
+# the rows, and so the core, end a fraction of a row below the top of P0.
 foreach {index arm tile orient} $partition_tiles {
   set inst [lindex $partitions $index]
   if {$arm eq "vertical"} {
-    set location [list 0 [to_microns [expr {$tile * $pitch_y + $arm_offset}]]]
+    set location [list 0 [to_microns [dict get $vertical_y $tile]]]
   } else {
     set location [list [to_microns [expr {$tile * $pitch_x}]] [to_microns $arm_offset]]
   }
-  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+  $inst setOrient $orient
+  $inst setLocation {*}[lmap value $location { to_dbu $value }]
   $inst setPlacementStatus LOCKED
   puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient {*}$location]
 }
 
-# Block the notch
-# The parser fills the notch, so no cell, wire or strap of the top may enter it. The blockage covers every
-# routing layer, M8 and M9 too.
+# Block the notch for placement
+# The parser fills the notch, so no cell, wire or strap of the top may enter it. The obstructions below
+# cover every routing layer, M8 and M9 too.
 set notch_x [to_microns $pitch_x]
-set notch_y [to_microns [expr {$pitch_y + $arm_offset}]]
+set notch_y [to_microns [dict get $vertical_y 1]]
 set notch [list [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $die_width] [to_dbu $die_height]]
 odb::dbBlockage_create $block {*}$notch
+
+# Block the notch on every routing layer
+# The key pins end on the notch's edges, so on their layers the obstruction stands notch_pin_clearance
+# back from that edge. Touching, it broke the pins' end-of-line spacing (run r22).
+set clearance [to_dbu $notch_pin_clearance]
 set layers {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$notch
+    lassign $notch left bottom right top
+    if {[$layer getName] eq $key_west_layer} {
+      set left [expr {$left + $clearance}]
+    }
+    if {[$layer getName] eq $key_south_layer} {
+      set bottom [expr {$bottom + $clearance}]
+    }
+    odb::dbObstruction_create $block $layer $left $bottom $right $top
     lappend layers [$layer getName]
   }
 }
@@ -127,11 +149,12 @@ foreach row [$block getRows] {
 # Place the next-hop SRAMs
 # They stand on a strip of rows above the bottom edge, where the result registers sit beside their pins.
 set sram_width [[[lindex $srams 0] getMaster] getWidth]
-set span [expr {4 * $sram_width + 2 * [to_dbu $sram_channel]}]
+set span [expr {4 * $sram_width + 2 * [to_dbu $sram_channel] + [to_dbu $sram_back_gap]}]
 set x [expr {$site_dbu * (($width - $span) / 2 / $site_dbu)}]
-foreach inst $srams orient $sram_orients gap [list $sram_channel 0 $sram_channel 0] {
+foreach inst $srams orient $sram_orients gap [list $sram_channel $sram_back_gap $sram_channel 0] {
   set location [list [to_microns $x] $sram_base]
-  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
+  $inst setOrient $orient
+  $inst setLocation {*}[lmap value $location { to_dbu $value }]
   $inst setPlacementStatus LOCKED
   puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient {*}$location]
   set x [expr {$site_dbu * (($x + $sram_width + [to_dbu $gap] + $site_dbu - 1) / $site_dbu)}]
@@ -139,5 +162,46 @@ foreach inst $srams orient $sram_orients gap [list $sram_channel 0 $sram_channel
 
 # Cut the rows around the partitions and SRAMs
 cut_rows -halo_width_x $row_halo -halo_width_y $row_halo -row_min_width $min_row_width
+
+# Drop the rows of the notch channel beside the vertical arm and of the corner crossing
+# Buffers placed there anchored the buses of P0 in the channel, which filled its vertical tracks beside
+# P1 (run r20), and those in the crossing anchored every bus where they meet (run r21). Without rows, the
+# buses of P0 are buffered in the channel between P0 and P1 and part of them run over P1 on M7, and the
+# channel keeps its tracks for the pins of P1 and the key lanes of that edge. The rows where that channel
+# meets the notch channel stay, for the buffers at the upper pins of P1.
+set dropped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= [$p1 xMax] && [$box xMax] <= [lindex $notch 0]
+      && (([$box yMin] >= [$p2 yMax] && [$box yMax] <= [$p1 yMax]) || [$box yMin] >= [$p0 yMin])} {
+    odb::dbRow_destroy $row
+    incr dropped
+  }
+}
+puts "floorplan: $dropped rows dropped from the notch channel and the corner crossing"
+
+# End the rows of the channel under P1 one channel short of the corner crossing
+# Buffers at the channel's east end drew the buses of P0 and P1 and the keys into it, next to the crossing
+# (run r21). The channel above P1 keeps its rows to the notch channel, since the buses of P0 take their
+# buffers there before they turn over P1.
+set limit [expr {[$p1 xMax] - [to_dbu $channel_width]}]
+set shortened 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [$p2 yMax] || [$box yMax] > [$p1 yMin] || [$box xMax] <= $limit} {
+    continue
+  }
+  set sites [expr {($limit - [$box xMin]) / $site_dbu}]
+  set name [$row getName]
+  set site_object [$row getSite]
+  set orient [$row getOrient]
+  set origin [$row getOrigin]
+  odb::dbRow_destroy $row
+  if {$sites * $site_dbu >= [to_dbu $min_row_width]} {
+    odb::dbRow_create $block $name $site_object {*}$origin $orient HORIZONTAL $sites $site_dbu
+  }
+  incr shortened
+}
+puts "floorplan: $shortened rows of the channel under P1 end [format %.3f [to_microns $limit]] um from the left edge"
 
 save_stage 1_floorplan

@@ -10,8 +10,10 @@ lassign [dict get $outline tile] tile_width tile_height
 # Place a row of pins on tracks
 # Each pin is a short stub that ends on its edge and points into the area that routes to it: east of the
 # left edge, north of the bottom edge, west and south of the notch. Pins follow one another at pitch from
-# start along the edge.
-set pin_length 0.24
+# start along the edge. A stub of 0.48 um puts the middle of a west notch pin into the channel's last
+# gcell. With 0.24 um it fell in the gcell that the notch cuts to a fifth, and core_clk and key_valid[0]
+# overflowed it (run r22).
+set pin_length 0.48
 proc place_row {names layer side edge start pitch} {
   global pin_length
   set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]

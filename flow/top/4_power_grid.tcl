@@ -39,6 +39,24 @@ add_pdn_stripe -grid sram -layer M5 -width [dict get $sram_m5_strap width] -spac
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
+# Keep the straps out of the notch channel beside P1 and the corner crossing
+# They hold no rows, so no cell there needs supply, and their M5 and M6 tracks carry the buses that meet at
+# the inside corner (run r21). The grid is built around obstructions that stand only while it is built, and
+# they stop a row halo short of the rows above and below, whose rails still need their straps.
+set block [ord::get_db_block]
+set partitions [instances_of $partition_master]
+lassign [lmap inst $partitions { $inst getBBox }] p0 p1 p2 p3
+set strapless [list [$p1 xMax] [expr {[$p2 yMax] + [to_dbu $row_halo]}] [$p2 xMin] [expr {[$p1 yMax] - [to_dbu $row_halo]}]]
+set held {}
+foreach layer {M5 M6} {
+  lappend held [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] {*}$strapless]
+}
+
 pdngen -failed_via_report $build_dir/reports/failed_vias.rpt
+
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
+puts [format "grid: no M5 or M6 straps from %.3f %.3f to %.3f %.3f" {*}[lmap value $strapless { to_microns $value }]]
 
 save_stage 4_power_grid

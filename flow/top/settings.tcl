@@ -4,13 +4,21 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { set _ $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+
+# Cell views of each corner
+# The kit has two fast views of the simple RVT cells. The first by date matches the other groups.
+set corner_libs {}
+foreach {corner code} {slow SS typical TT fast FF} {
+  set libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib.gz]] 0]
+    }
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  dict set corner_libs $corner $libs
 }
+set slow_libs [dict get $corner_libs slow]
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
@@ -20,6 +28,7 @@ set design lfe_top
 set build_dir $::env(LFE_BUILD)
 set netlist $build_dir/synth/$design.v
 set sdc_files {constraints/lfe_top_func.sdc constraints/lfe_top.sdc}
+set shift_sdc_files {constraints/lfe_top_shift.sdc constraints/lfe_top.sdc}
 
 # Partition views
 # The partition's abstract and slow timing view come from its own layout. TOP_PARTITION_VIEWS names another
@@ -28,6 +37,11 @@ set partition_master lfe_partition
 set partition_views [expr {[info exists ::env(TOP_PARTITION_VIEWS)] ? $::env(TOP_PARTITION_VIEWS) : "build/lfe_partition/views"}]
 set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $partition_views/lfe_partition.lef]
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $partition_views/lfe_partition_slow.lib]
+set macro_corner_libs {}
+foreach corner {slow typical fast} {
+  dict set macro_corner_libs $corner [list $platform_dir/lib/NLDM/fakeram_256x64.lib \
+    $partition_views/lfe_partition_$corner.lib]
+}
 
 # Floorplan
 # The L is a grid of partition-sized tiles with the corner tile at the origin. P0 and P1 stand up the
@@ -37,6 +51,7 @@ set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x64.lib $partition_views/
 # The second channel under the horizontal arm is open, because the first floorplan overflowed by 577
 # tracks in the channel above P2 (run r03). TOP_LOWER_CHANNEL=0 draws the first floorplan again.
 set channel_width 12.0
+set pin_track_pitch 0.048
 set lower_channel [expr {[info exists ::env(TOP_LOWER_CHANNEL)] ? $::env(TOP_LOWER_CHANNEL) : 1}]
 set partition_tiles {
   0 vertical 2 R0
@@ -56,10 +71,12 @@ set bottom_row_keepout 0.54
 # The four copies stand along the corner tile's bottom edge in two mirrored pairs. The pins of each pair
 # face a shared channel for their address registers, and the two pairs stand back to back. The channel is
 # wide enough that its rows keep 14 um inside the row halos. A strip of 40 rows below the SRAMs holds the
-# result registers next to the result pins.
+# result registers next to the result pins. The pairs stand a small gap apart, because their M4 supply pins
+# broke the spacing rule where the SRAMs abutted (run r22).
 set sram_master fakeram_256x64
 set sram_orients {MY R0 MY R0}
 set sram_channel 20.0
+set sram_back_gap 1.08
 set sram_base 10.8
 
 # Routing layers
@@ -76,6 +93,7 @@ set key_reach 60.0
 set key_corner_offset 1.0
 set key_west_layer M4
 set key_south_layer M3
+set notch_pin_clearance 0.096
 set key_west_lanes {0 1}
 set result_layer M3
 set result_edge_margin 2.0
@@ -108,10 +126,55 @@ set sram_grid_halo 1.0
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 
+# Scan
+# Each plain rising-edge flop becomes the scan flop of its size. The reset synchronizers' flops stay plain
+# and off the chains, since test mode bypasses them. Chains 0 to 15 run on from the partitions' chains
+# through equal shares of the top's core_clk flops, in bands from south to north, and chain 16 holds the
+# mgmt_clk flops. A band is walked in columns from east to west. No chain ends on a synchronizer's flop.
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_plain_patterns {*reset_sync*}
+set scan_first_stage_patterns {*sync*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set core_chains 16
+set partition_chains 4
+set scan_column_width 10.8
+
 # Global placement and repair
 # The top's cells fill about half of the corner tile's rows, since the channels take none.
 set place_density 0.62
 set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
+
+# Key pin buffers stand in columns this far inside the corner tile's top right corner, one a row
+set key_buffer_inset 3.0
+set key_buffer_columns 4
+set key_buffer_pitch 1.5
+
+# Corners of repair
+# Setup is repaired at the slow corner and hold at the fast one, in one session from the clock tree on.
+set repair_corners {slow fast}
+
+# Clock tree
+# The tree is estimated on M5 and built from LVT buffers, as in the partition. The partitions' timing views
+# carry the insertion delay behind their clock pins, and the tree builder balances the top's registers
+# against it. The partition records its measured insertion delay for the report.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 50
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_halo $row_halo
+set partition_insertion_file build/lfe_partition/reports/clock_insertion.txt
+
+# Margins of timing repair
+# Setup keeps 10 ps for the routed wires after the tree, and hold 10 ps for flat timing across the
+# hierarchy.
+set setup_margin 10
+set hold_margin 10
 
 # Global route
 # The inside corner is the crossing of the channel along the notch with the channel above P2, from the
@@ -121,6 +184,10 @@ set channel_m2_adjustment 1.0
 set partition_edge_band 1.2
 set corner_window 72.0
 set m2_stub_length 10.0
+
+# Fill
+# Each Vt has its own fillers, which the filler placement puts beside cells of the same implant.
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # Timing report
 set report_paths 20

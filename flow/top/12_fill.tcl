@@ -1,0 +1,36 @@
+# Top fill and final database
+
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+open_stage_corners 11_detail_route
+set block [ord::get_db_block]
+
+# Fill every gap in the rows
+# The taps and end caps stay where they are, and the fillers join the supply nets.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Check the fill against the rules
+set violations_report $build_dir/reports/12_fill_drc.rpt
+drt::check_drc -output_file $violations_report
+set violations [count_markers $violations_report]
+puts "fill: $violations rule violations"
+if {$violations > 0} {
+  error "fill: $violations rule violations (see $violations_report)"
+}
+
+# Check the supply
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 12_fill
+report_cells 12 {}
+
+# Write the final database, DEF and netlist
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+write_verilog $final_dir/$design.v
+puts "stage: wrote $final_dir/$design.odb, .def and .v"
