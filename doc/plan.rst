@@ -194,6 +194,12 @@ because a handshake output that changes between clock edges could reach the neig
 its setup window. Every other flip-flop has a synchronous reset or none, since no scan flip-flop of the
 kit has an asynchronous reset.
 
+Each top synchronizer has two test-mode bypass cells, both fed by its second stage. One drives the
+reset buffer tree of the domain's registers, and the other drives only the gates of that domain's
+handshake outputs (``key_ready`` and ``res_valid``, or ``ctl_ack``), so those gates do not wait for the
+tree to some 11,000 registers. Both change at the same edge. This took ``res_valid`` from 73 ps short
+in the synthesis estimate to 159 ps of slack at placement (run r20).
+
 Sizing
 ------
 
@@ -241,19 +247,22 @@ Top floorplan
 -------------
 
 The L is drawn as its bounding box on a grid of partition-sized tiles, with the notch blocked for
-placement and on M1 to M9. Each tile pitch is the partition's size plus a 12 um channel, rounded down to
-whole sites across and whole rows up, so no channel is wider than 12 um:
+placement and on M1 to M9. Each tile pitch is the partition's size plus a channel of at most 12 um.
+Across, the pitch is rounded down to whole sites. Up, each tile stands on a whole number of M4 pitches,
+because the partition's pins are M4 stubs on its own M4 tracks and the router finds no access to them
+off the top's tracks (run r22). The partitions are therefore placed directly in the database rather
+than on rows:
 
 ==================================  ====================================================
 Quantity                            Value
 ==================================  ====================================================
-Tile pitch across                   133.488 + 12 = 145.476 um (whole sites)
-Tile pitch up                       124.470 + 12 = 136.350 um (whole rows)
-Channels                            11.988 um across, 11.880 um up
-Bounding box                        2 x 145.476 + 133.488 = 424.440 um wide,
-                                    2 x 136.350 + 124.470 + 11.880 = 409.050 um tall
-Notch                               278.964 x 260.820 um, from (145.476, 148.230)
-L area                              173,619 - 72,760 = 100,859 um2
+Tile pitch across                   133.488 + 11.988 = 145.476 um (whole sites)
+Horizontal arm, P2 and P3           12.000 um up from the bottom edge
+Vertical arm, P1 and P0             148.464 and 284.928 um up
+Channels                            11.988 um across, 11.994 and 12.000 um up
+Bounding box                        424.440 x 409.398 um
+Notch                               278.964 x 260.934 um, from (145.476, 148.464)
+L area                              100,974 um2 (the notch is 41.9% of the box)
 ==================================  ====================================================
 
 P0 and P1 stand up the vertical arm in R0, so their pin edges face the channel along the notch. P2 and
@@ -262,11 +271,19 @@ P2 and P3. The horizontal arm stands one channel above the bottom edge: the firs
 that channel, overflowed by 577 tracks in the channel above P2 (run r03), so the buses to P3 are split
 between the channel above P2 and the channel below the arm.
 
+The channels where the buses meet carry no rows, so no repair buffer can hold a bus there: the notch
+channel beside the vertical arm and the 12 x 12 um corner crossing have neither rows nor M5 and M6
+straps, and the rows of the channel under P1 end 12 um short of the crossing (run r21). The rows where
+the channel between P0 and P1 meets the notch channel stay, for the buffers of both partitions' pins.
+
 The key pins lie on both notch edges within 60 um of the inside corner, lanes 0 and 1 on the west edge
-and lanes 2 and 3 with ``key_ready`` on the south edge, with ``core_clk`` at the corner. The result pins
-leave on the corner tile's bottom edge, and the control, management, reset and test pins on its left
-edge. The four next-hop SRAMs stand on the corner tile's bottom edge in two mirrored pairs around a
-20 um channel, above a strip of rows for the result registers.
+and lanes 2 and 3 with ``key_ready`` on the south edge, with ``core_clk`` at the corner. The notch
+obstruction on the key pin layers stands 0.096 um back from the edge that holds the pins. The key pins'
+buffers stand in a column just inside the corner tile's east edge, in the order of their pins, so no
+key crosses the corner twice. The result pins leave on the corner tile's bottom edge, and the control,
+management, reset and test pins on its left edge. The four next-hop SRAMs stand on the corner tile's
+bottom edge in two mirrored pairs around a 20 um channel, with the two pairs 1.08 um apart, above a
+strip of rows for the result registers.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -281,10 +298,13 @@ placed timing on these views (runs in runs/) shows whether the outside part fits
 Clock tree
 ----------
 
-``core_clk`` enters at the inside corner. At the top, a trunk drives one leg to each partition's clock
-pin and one to the root of the corner tile's own tree, and the near legs (P1, P2, corner tile) are
-delayed to match the far ones (P0, P3). The top's registers are balanced to the partition's insertion
-delay, measured from its clock pin in its own layout.
+``core_clk`` enters at the inside corner. The plan was a trunk with one leg to each partition's clock
+pin and one to the root of the corner tile's own tree, the near legs delayed to match the far ones.
+The top's tree is instead built by the tool from the inside corner, with the partitions' clock pins as
+sinks whose routed views hold the insertion delay behind them (run r22). In that run the partitions'
+registers were clocked 31.5 to 45.0 ps before the top's mean at the slow corner and 3.0 to 16.8 ps after
+it at the fast corner, within the 100 ps allowed across the hierarchy but not balanced. The hand-built
+trunk is not built.
 
 Each partition has its own tree, built on M5 resistance from low-Vt buffers with a skew bound of 30 ps.
 The four SRAM clock pins are taken off the clock net before the tree is built and hung on leaf
@@ -292,8 +312,8 @@ buffers of the register tree afterwards, so they are clocked with the registers 
 separate macro tree. In run r10 the partition's registers were clocked a mean 194.3 ps after its clock
 pin at the slow corner, 144.7 ps at the typical and 117.2 ps at the fast corner, and the SRAM clock pins
 at 200.5, 149.5 and 120.8 ps, with 20.0 ps of skew at sign-off. The sign-off command reads 221.2 ps at
-the slow corner, because it adds the driving cell at the clock port. These are the figures that the top's legs must match. ``mgmt_clk``
-has a small tree of its own at the left edge.
+the slow corner, because it adds the driving cell at the clock port. ``mgmt_clk`` has a small tree of
+its own at the left edge.
 
 Power grid and IR drop
 ----------------------
