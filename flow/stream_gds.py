@@ -50,6 +50,57 @@ for lef in args.lef:
             if len(words) >= 2 and words[0] == "MACRO":
                 macros.add(words[1])
 
+# Place each block as the DEF does
+# The DEF reader takes a mirrored or turned block's place from the outline of its LEF shapes, which for a
+# block with pins on one edge is not its LEF size, so such a block lands beside its place. Each block
+# instance is placed again so that its LEF outline, turned as the DEF says, starts at the DEF's location.
+block_sizes = {}
+for lef in args.lef:
+    with open(lef) as handle:
+        name = None
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                block = False
+            elif name and words[:2] == ["CLASS", "BLOCK"]:
+                block = True
+            elif name and block and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                block_sizes[name] = (float(words[1]), float(words[3]))
+            elif name and words[:2] == ["END", name]:
+                name = None
+# KLayout's angle and mirror codes: R0 to R270 are 0 to 3, M0 to M135 are 4 to 7
+orientations = {"N": 0, "W": 1, "S": 2, "E": 3, "FS": 4, "FW": 5, "FN": 6, "FE": 7}
+def_units = None
+places = collections.defaultdict(list)
+with open(args.def_file) as handle:
+    text = handle.read()
+match = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+if not match:
+    sys.exit(f"stream: no UNITS DISTANCE MICRONS line in {args.def_file}")
+def_units = int(match.group(1))
+components = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+for statement in components.split(";"):
+    match = re.search(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                      statement, re.S)
+    if match and match.group(2) in block_sizes:
+        x, y = int(match.group(3)) / def_units, int(match.group(4)) / def_units
+        places[(match.group(2), match.group(5))].append((x, y))
+moved = 0
+for (master, orient), locations in places.items():
+    width, height = block_sizes[master]
+    outline = db.DBox(0, 0, width, height).transformed(db.DTrans(orientations[orient] % 4, orientations[orient] >= 4, 0.0, 0.0))
+    instances = [instance for instance in top.each_inst()
+                 if instance.cell.name == master and instance.trans.rot == orientations[orient]]
+    if len(instances) != len(locations):
+        sys.exit(f"stream: {len(locations)} {master} {orient} in the DEF, {len(instances)} in the layout")
+    for instance, (x, y) in zip(sorted(instances, key=lambda i: (i.trans.disp.x, i.trans.disp.y)), sorted(locations)):
+        shift = db.DVector(x - outline.left, y - outline.bottom)
+        instance.trans = db.Trans(orientations[orient] % 4, orientations[orient] >= 4, round(shift.x / layout.dbu),
+                                  round(shift.y / layout.dbu))
+        moved += 1
+print(f"stream: {moved} block instances placed at their DEF locations")
+
 # Replace each cell's abstract with its layout
 # A black box keeps an empty cell, so the checks take it as its LEF pins.
 missing = []
