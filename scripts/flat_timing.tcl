@@ -87,6 +87,9 @@ if {$run(top_spef) ne ""} {
 }
 
 # Read the mode's constraints
+# The port delays count from the mean register clock arrival, which the constraints measure only once the
+# clock tree is marked as built. Without it they count from the ideal edge.
+set ::clock_tree_built 1
 foreach sdc $run(sdc) {
   if {![file exists $sdc]} {
     give_up "cannot run: no constraints $sdc"

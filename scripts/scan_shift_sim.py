@@ -343,17 +343,21 @@ def write_harness(path, netlist, args, cycles, patterns):
 
 
 def alias_libraries(libraries, cells, out):
-    """Copy the kit's RVT models under the other Vt suffixes that the netlist uses."""
+    """Copy the kit's RVT models, and its filler models, under the other Vt suffixes that the netlist uses."""
     suffixes = sorted({match.group(1) for cell in cells if (match := re.search(r"_ASAP7_75t_(\w+)$", cell))} - {"R"})
     copies = []
     os.makedirs(out, exist_ok=True)
     for library in libraries:
-        if "_RVT_" not in os.path.basename(library):
+        base = os.path.basename(library)
+        if "_RVT_" not in base and base != "empty.v":
             continue
         with open(library) as handle:
             text = handle.read()
         for suffix in suffixes:
-            copy = os.path.join(out, os.path.basename(library).replace("_RVT_", f"_{suffix}_alias_"))
+            if "_RVT_" in base:
+                copy = os.path.join(out, base.replace("_RVT_", f"_{suffix}_alias_"))
+            else:
+                copy = os.path.join(out, f"{suffix}_alias_{base}")
             with open(copy, "w") as handle:
                 handle.write(re.sub(r"(\bmodule\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{suffix}", text))
             copies.append(copy)
