@@ -152,6 +152,7 @@ clean-partition:
 # flow/top/top.mk adds the top's targets (synth-top, floorplan-top, place-top, route-top and the checks).
 include flow/top/top.mk
 include scripts/checks.mk
+include flow/top/power.mk
 
 # Models and tests
 -include model/model.mk
@@ -162,7 +163,7 @@ include tools/bench.mk
 # partition goes through placement with its checks and the top's constraints are held to the early rules
 # on its netlist. The own checks' bad inputs run too.
 .PHONY: ci ci-function ci-early-top ci-cases
-ci: ci-function flow-partition ci-early-top ci-cases check-top-cases
+ci: ci-function flow-partition ci-early-top ci-cases check-top-cases check-bump-sources-cases
 
 ci-function:
 	signoff run signoff/lfe_partition.toml --only $(CI_CHECKS) -j $(THREADS)

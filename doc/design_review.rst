@@ -97,7 +97,8 @@ First review
      - The SRAM power adder came out negative for the 256x64.
      - low
      - Fixed adders: 0.78 mW for each 256x128, none for the 256x64.
-     - ``power.macro_mw`` in both sign-off configurations; power/instances.tsv of the sign-off run
+     - ``power.macro_mw`` of the partition's sign-off configuration (the command takes no zero adder, so
+       the top has none); power/instances.tsv of the sign-off run
 
 Second review
 -------------

@@ -98,3 +98,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0
      - 0
      - die 133.5 x 124.5 um, 19,591 cells
+   * - r30
+     - top IR fed from the bumps, on the routed top of r22
+     - sign-off power and IR
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - VDD 1.495%, VSS 1.526% (limit 1.7%); 1.134% and 1.174% with the M7 pitch proposed there, not built
