@@ -71,6 +71,24 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 1 V (one gcell at the corner), 5 H 1 V (die)
      - 0 router, 0 antenna
      - 424.440 x 409.398 um box, L 100,974 um2, 53,703 cells
+   * - r23
+     - top ECO on r22's filled database
+     - GDS, timing sign-off
+     - +48.8 (func, SS, sign-off)
+     - 0
+     - +6.1 (FF, both modes, sign-off)
+     - not rerun (ECO nets only)
+     - 0 router, 0 antenna; deck not run
+     - 53,715 cells
+   * - r24
+     - top, first full sign-off, on r22
+     - full sign-off, SIGNOFF FAIL
+     - +48.8 (func, SS)
+     - 0
+     - +6.1 (func, FF); -32.7 (shift, SS)
+     - --
+     - 2,057,043 deck markers on a GDS with P2 and P3 misplaced
+     - 53,703 cells, die 424.4 x 409.4 um
    * - r10
      - partition, cd9b24e with the stages of this commit
      - GDS and full sign-off

@@ -3,8 +3,8 @@
 TOP := $(BUILD)/lfe_top
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/lfe_partition.lef $(TOP_PARTITION_VIEWS)/lfe_partition_slow.lib
 
-.PHONY: synth-top floorplan-top place-top shift-top clock-tree-top route-top detail-route-top final-top gds-top \
-  check-top check-top-cases early-top flow-top clean-top
+.PHONY: synth-top floorplan-top place-top shift-top clock-tree-top route-top detail-route-top fill-top final-top \
+  gds-top views-top check-top check-top-cases early-top flow-top clean-top
 
 # Top synthesis
 synth-top: $(TOP)/synth/lfe_top.v
@@ -34,17 +34,35 @@ shift-top: $(TOP)/8_detail_place.odb
 clock-tree-top: $(TOP)/9_clock_tree.odb
 route-top: $(TOP)/10_global_route.odb
 detail-route-top: $(TOP)/11_detail_route.odb
-final-top: $(TOP)/12_fill.odb
+fill-top: $(TOP)/12_fill.odb
 $(TOP)/9_clock_tree.stamp: $(TOP)/8_detail_place.odb
 $(TOP)/10_global_route.stamp: $(TOP)/9_clock_tree.odb
 $(TOP)/11_detail_route.stamp: $(TOP)/10_global_route.odb
 $(TOP)/12_fill.stamp: $(TOP)/11_detail_route.odb
-$(TOP)/final/lfe_top.odb $(TOP)/final/lfe_top.def $(TOP)/final/lfe_top.v: $(TOP)/12_fill.odb ;
+
+# Top ECO on the filled database, which writes the final database, DEF and netlist
+final-top: $(TOP)/13_eco.odb
+$(TOP)/13_eco.stamp: $(TOP)/12_fill.odb
+$(TOP)/final/lfe_top.odb $(TOP)/final/lfe_top.def $(TOP)/final/lfe_top.v: $(TOP)/13_eco.odb ;
 
 # Top GDS, with the kit's cells and the partition's layout
 gds-top: $(TOP)/final/lfe_top.gds
 $(TOP)/gds.stamp: $(TOP)/final/lfe_top.def flow/stream_gds.py flow/top/config.mk
 $(TOP)/final/lfe_top.gds: $(TOP)/final/gds.done ;
+
+# Top views for chip integration: the abstract and netlist, then a timing view and SPEF for each corner
+# The views are written from the final database with the partitions' views of the same corner. The list
+# stands here, not in config.mk, because config.mk is an input of the GDS stamp.
+lfe_top_VIEWS := abstract slow typical fast
+TOP_HANDOFF_VIEWS := $(TOP)/views/lfe_top.lef $(TOP)/views/lfe_top.v $(TOP)/views/lfe_top.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/lfe_top_$(corner).lib $(TOP)/views/lfe_top_$(corner).spef)
+views-top: $(TOP)/views/views.done $(TOP)/views/lfe_top.gds
+$(TOP)/views.stamp: $(TOP)/final/lfe_top.odb $(lfe_top_FLOW)/views.tcl $(lfe_top_SETTINGS) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_PARTITION_VIEWS)/lfe_partition_$(corner).lib)
+$(TOP_HANDOFF_VIEWS): $(TOP)/views/views.done ;
+$(TOP)/views/lfe_top.gds: $(TOP)/final/lfe_top.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Hash each stage's script and the shared settings
 $(foreach stage,$(lfe_top_STAGES),$(eval $(TOP)/$(stage).stamp: $(lfe_top_FLOW)/$(stage).tcl $(lfe_top_SETTINGS)))

@@ -1,0 +1,117 @@
+# Top views for chip integration
+
+source [file join [file dirname [info script]] common.tcl]
+set view $::env(LFE_VIEW)
+set source $::env(LFE_VIEW_SOURCE)
+if {$source ne "final"} {
+  error "views: the top writes views from its final database only, not from $source"
+}
+set views_dir $build_dir/views
+file mkdir $views_dir
+set database $build_dir/final/$design.odb
+set view_corners {slow typical fast}
+
+if {$view eq "abstract"} {
+  # Read the top
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_db $database
+
+  # Write the abstract
+  # The signal pins lie on M3 and M4, and each supply net is a pin on every layer that carries it, from the
+  # rails to the M9 mesh. Every layer that the top uses is blocked.
+  set lef $views_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Free the notch in the abstract
+  # The tool blocks the whole die, but the parser fills the notch and reaches the key pins on its edges.
+  # Each obstruction is cut to the L, which keeps the part left of the notch and the part below it.
+  lassign [dict get [find_outline] notch] notch_left notch_bottom
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obstructions 0
+  set cut 0
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [string trim $line] eq "END"} {
+      set in_obstructions 0
+    }
+    if {!$in_obstructions || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent left bottom right top]} {
+      lappend kept $line
+      continue
+    }
+    if {$right <= $notch_left || $top <= $notch_bottom} {
+      lappend kept $line
+      continue
+    }
+    if {$left < $notch_left} {
+      lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $left $bottom $notch_left $top]
+    }
+    if {$bottom < $notch_bottom} {
+      lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent [expr {max($left, $notch_left)}] $bottom \
+        $right $notch_bottom]
+    }
+    incr cut
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  puts [format "views: wrote %s from %s, %d obstructions cut at the notch from %.3f %.3f" $lef $database \
+    $cut $notch_left $notch_bottom]
+
+  # Write the netlist
+  write_verilog $views_dir/$design.v
+  puts "views: wrote $views_dir/$design.v"
+} elseif {$view in $view_corners} {
+  # Read one corner
+  # With several corners loaded in one session, every view would get the slow corner's clock to output.
+  # The partitions' timing views of the same corner stand in for their logic.
+  foreach lib [concat [dict get $corner_libs $view] [dict get $macro_corner_libs $view]] {
+    read_liberty $lib
+  }
+  read_db $database
+  set ::clock_tree_built 1
+
+  # Read the constraints without the ports' driving cell
+  # The timing model would count the driving cell into every arc from an input, and the chip drives the
+  # pins itself. The top's constraints set it unconditionally, so each file is read from a copy that
+  # leaves those lines out.
+  set sdc_dir $build_dir/views_sdc
+  file mkdir $sdc_dir
+  foreach sdc $sdc_files {
+    set handle [open $sdc]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+    set copy $sdc_dir/[file tail $sdc]
+    set handle [open $copy w]
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
+    puts "views: read $sdc without its [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines"
+    read_sdc $copy
+  }
+
+  # Extract the wires
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  write_spef $views_dir/${design}_$view.spef
+  puts "views: wrote $views_dir/${design}_$view.spef"
+
+  # Write the timing view
+  set lib $views_dir/${design}_$view.lib
+  write_timing_model -library_name ${design}_$view -cell_name $design $lib
+  puts "views: wrote $lib from $database at the $view corner"
+
+  # Write the constraints as read, once
+  # The mode is the functional one and the clocks are propagated. The ports have no driving cell.
+  if {$view eq "slow"} {
+    write_sdc -no_timestamp $views_dir/$design.sdc
+    puts "views: wrote $views_dir/$design.sdc"
+  }
+} else {
+  error "views: no view $view"
+}
