@@ -179,3 +179,16 @@ ci-cases: check-slvt-cases check-cell-count-cases check-utilization-cases check-
 ci-early-top: views-placed-partition
 	$(MAKE) synth-top TOP_PARTITION_VIEWS=$(BUILD)/lfe_partition/views_placed
 	signoff run signoff/lfe_top.toml --early $(BUILD)/lfe_top/synth/lfe_top.v
+
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+.PHONY: handoff signoff
+handoff: views-partition views-top
+
+# Rebuild both levels to GDS, judge each with the sign-off command, then run the own checks
+# Each sign-off run takes its own report folder, one level at a time.
+signoff: handoff
+	signoff run signoff/lfe_partition.toml -j $(THREADS) --out $(BUILD)/signoff/lfe_partition
+	signoff run signoff/lfe_top.toml -j $(THREADS) --out $(BUILD)/signoff/lfe_top
+	$(MAKE) check-slvt check-cell-count check-utilization check-flat-timing check-ir-maps check-top
+	$(MAKE) -f tools/bench.mk reset-x scan-shift-partition scan-shift-top \
+	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v
