@@ -202,12 +202,28 @@ picture-top: $(BUILD)/lfe_top/final/lfe_top.gds
 	python3 scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  --out $(BUILD)/pictures/lfe_top.png --width 400
 
-# Rebuild both levels to GDS, judge each with the sign-off command, then run the own checks
-# Each sign-off run takes its own report folder, one level at a time.
-signoff: handoff
-	signoff run signoff/lfe_partition.toml -j $(THREADS) --out $(BUILD)/signoff/lfe_partition
-	signoff run signoff/lfe_top.toml -j $(THREADS) --out $(BUILD)/signoff/lfe_top
-	$(MAKE) check-slvt check-cell-count check-utilization check-flat-timing check-ir-maps check-top check-bus-routes
-	$(MAKE) check-bus-routes BUS_ROUTES_DEF=$(BUILD)/lfe_top/final/lfe_top.def BUS_ROUTES_GUIDE=
-	$(MAKE) -f tools/bench.mk reset-x scan-shift-partition scan-shift-top \
-	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v
+# Rebuild both levels to GDS, judge each with the sign-off command, then write and read back the hand-off
+# views and run the own checks
+# Each sign-off run takes its own report folder, one level at a time. Every part runs even when an earlier
+# one fails; the target then names the parts that failed and fails. SIGNOFF_FLAGS=--release adds the
+# release bars.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_SPEF := $(foreach level,top partition,$(foreach corner,slow:SS fast:FF,\
+  $(level):$(word 1,$(subst :, ,$(corner)))=$(BUILD)/signoff/lfe_$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef))
+signoff: gds-partition gds-top
+	@failed=""; \
+	signoff run signoff/lfe_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_partition \
+	  || failed="$$failed sign-off:lfe_partition"; \
+	signoff run signoff/lfe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_top \
+	  || failed="$$failed sign-off:lfe_top"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
+	for check in check-slvt check-cell-count check-utilization check-ir-maps check-top check-bus-routes; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; done; \
+	$(MAKE) check-flat-timing FLAT_SPEF="$(SIGNOFF_SPEF)" || failed="$$failed check-flat-timing"; \
+	$(MAKE) check-bus-routes BUS_ROUTES_DEF=$(BUILD)/lfe_top/final/lfe_top.def BUS_ROUTES_GUIDE= \
+	  || failed="$$failed check-bus-routes(routed)"; \
+	for check in reset-x scan-shift-partition scan-shift-top; do \
+	  $(MAKE) -f tools/bench.mk $$check SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
