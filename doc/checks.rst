@@ -4,8 +4,8 @@ Own checks
 The sign-off command judges timing at each level, the power grid, static IR drop and the layout. A few
 targets of the requirements lie outside what it measures: the SLVT share, the partition's utilization,
 the placed size against the estimate, and timing and clock skew across the hierarchy, where the top is
-otherwise timed against the partition's Liberty view. The project's own scripts in scripts/ measure
-these, and one more draws the IR drop maps that are handed over with each grid change. Each script
+otherwise timed against the partition's Liberty view. The project's scripts in scripts/ measure
+these (the bump and IR source scripts lie with the flow, in flow/top/ and flow/partition/), and one more draws the IR drop maps that are handed over with each grid change. Each script
 prints its progress, prints ``ok`` or ``MISS`` for every item it judges, and exits with 1 on a miss. An
 input that is missing or cannot be read is a miss too, never a pass.
 
@@ -30,9 +30,8 @@ Partition IR sources    ``ir-sources-partition``        ``ir_sources_*.case``   
 
 The cases' target is the check's name followed by ``-cases`` (``make check-slvt-cases``), and for the
 three writers of IR sources it is ``check-bump-sources-cases`` and ``check-ir-sources-cases``. The
-bump sweep's cases run with the bump sources' cases. A case file
-gives the script's arguments on its ``args`` line and the line that it must print on its ``expect``
-line. Reports go to build/checks/.
+bump sweep's cases run with the bump sources' cases. A case file gives the script's arguments on its
+``args`` line and the line that it must print on its ``expect`` line. Reports go to build/checks/.
 
 The checks read the last layout of each level and build nothing. By default that is the final DEF and
 netlist of each level. While a level's flow stops short of them, you name an earlier stage on make's
@@ -75,7 +74,7 @@ LEF class              Cells of the kit
 
 A master that no LEF describes, a component statement that cannot be read, or a count that differs
 from the DEF's ``COMPONENTS`` line fails the check. The census agrees with the ``standard_cells`` line
-of the flow's own cell report of the same stage.
+of the flow's cell report of the same stage.
 
 SLVT share
 ----------
@@ -92,10 +91,10 @@ Placed cell count
 The requirements give about 118,000 cells placed, and the design review (DR-11) sets ``QUEUE_DEPTH``
 within 8 to 24 to the value whose placed total comes nearest that figure. The check prints the placed
 standard cells of the partition and of the top, the total of four partitions and the top, its
-difference from 118,000 in percent, and the ``QUEUE_DEPTH`` of rtl/lfe_pkg.sv. The total is an estimate
-for sizing, so the check does not judge it. It fails when a DEF is missing, cannot be read or holds an
-unplaced component, and when ``QUEUE_DEPTH`` is missing or outside 8 to 24. Run it with ``make
-check-cell-count`` on the same inputs as the SLVT check.
+difference from 118,000 in percent, and the ``QUEUE_DEPTH`` of rtl/lfe_pkg.sv. The check does not judge
+the total, which is an estimate for sizing. It fails when a DEF is missing, cannot be read or holds an
+unplaced component, and when ``QUEUE_DEPTH`` is missing or outside 8 to 24. Run it with
+``make check-cell-count`` on the same inputs as the SLVT check.
 
 Partition utilization
 ---------------------
@@ -172,9 +171,9 @@ and, once both levels are routed, the parasitics of each level and corner:
 
    make check-flat-timing FLAT_SPEF="top:slow=TOP_SLOW.spef partition:slow=PART_SLOW.spef top:fast=TOP_FAST.spef partition:fast=PART_FAST.spef"
 
-The kit's extraction rules have a single corner, so one SPEF of each level serves both corners. A
-corner with one level's parasitics or none is read as given and timed with the missing wires left out,
-so the report marks every figure as an estimate and does not judge the annotation. The script copies
+Because the kit's extraction rules have a single corner, one SPEF of each level serves both corners.
+A corner with one level's parasitics or none is read as given and timed with the missing wires left
+out, so the report marks every figure as an estimate and does not judge the annotation. The script copies
 the netlists and parasitics into build/checks/flat_timing/inputs first, so that all four sessions read
 the same files while a flow writes new ones. Before a level has its clock tree, the clock arrivals
 reflect an unbuffered clock net and say nothing about the skew of the finished design. Every figure
@@ -184,12 +183,12 @@ IR drop maps
 ------------
 
 The requirements ask for virus-run IR maps before and after each grid change. The sign-off command
-measures static IR drop on the virus workload and judges it against each level's share of the limit
-(0.7% in a partition, 1.7% at the top; see the plan, Power grid). It writes a voltage table of each
-supply net to the ir/ folder of its run. The map script reads those tables and draws a PNG heat map
-of each supply net and level, with the worst drop of each bin from blue (none) to red (the top of the
-scale) and a colour bar from 0 to that top along the bottom edge. It prints the worst drop of each net
-in mV and in percent of the run's supply, with its place. The supply is taken from the run's worst
+measures static IR drop on the virus workload and judges it against each level's share of the limit (0.7%
+in a partition and 1.7% at the top, from Laburnum-LFE plan, Power grid and IR drop). It writes a voltage
+table of each supply net to the ir/ folder of its run. The map script reads those tables and draws a PNG
+heat map of each supply net and level, with the worst drop of each bin from blue (none) to red (the top
+of the scale) and a colour bar from 0 to that top along the bottom edge. It prints the worst drop of each
+net in mV and in percent of the run's supply, with its place. The supply is taken from the run's worst
 drop in mV and percent, or from ``--supply-volts``. A drop is the supply less the node's voltage on a
 power net, and the node's voltage on a ground net (a net named VSS or GND).
 

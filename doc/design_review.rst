@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. Each finding below was fixed in the plan and the specification, and is covered by the
-test or run named in the last column. Bench runs are named as the testbench names them (``+test=NAME``
-in designs/lfe_top.json).
+The plan was reviewed before design work by working concrete cases through it. Each finding below
+was fixed in the plan and the specification, and is covered by the test or run named in the last
+column. Bench runs are named as the testbench names them (``+test=NAME`` in designs/lfe_top.json).
 
 First review
 ------------
@@ -44,11 +44,11 @@ First review
      - ``scan_en`` held at one value in every mode leaves its paths untimed, and a chain that mixed
        clocks could not hold a bit across asynchronous clocks.
      - high
-     - Shift holds only ``test_mode``; ``scan_en`` is free and timed as an input. Chain 16 holds the
+     - Shift holds only ``test_mode``, and ``scan_en`` is free and timed as an input. Chain 16 holds the
        ``mgmt_clk`` flip-flops and no chain mixes clocks.
      - ``signoff run --only timing`` at both levels in func and shift; the scan shift simulation
-       (``make -f tools/bench.mk scan-shift-partition``, the partition's four chains; ``scan-shift-top``
-       once the top is stitched)
+       (``make -f tools/bench.mk scan-shift-partition``, the partition's four chains, and
+       ``scan-shift-top``, all 17 chains of the final netlists, run r36)
    * - DR-5
      - A half-row write into an SRAM without a write mask overwrites the live entry, or loses data in
        a read-modify-write. The kit's model, which ORs writes, hides it.
@@ -81,7 +81,7 @@ First review
      - A second move decision waited behind a running move far beyond 7 cycles, and a target without
        hysteresis sent its group back.
      - medium
-     - The decision logic runs apart from the copy engine; one decision waits and is checked again. A
+     - The decision logic runs apart from the copy engine. One decision waits and is checked again. A
        target must be below the threshold less a margin.
      - bench run ``test=remap`` (``FIGURE depth_to_remap_cycles``, with a move running)
    * - DR-10
@@ -137,8 +137,10 @@ Second review
      - The drop along the partition's M6 straps between top M7 feeds is counted at neither level.
      - medium
      - The partition's IR run is fed only at the V6 sites where the top's M7 straps cross its M6 pins,
-       in the copy with the fewest crossings (P2).
-     - run r11 (sign-off power and IR of the partition, 0.378% on VDD against 0.7%)
+       in the copy with the fewest crossings (P2). Since R4-3 each rail comes from its own sparsest
+       copy (VDD from P3, VSS from P0).
+     - run r11 (sign-off power and IR of the partition, 0.378% on VDD against 0.7%); run r35 on the
+       final layout (0.286% on VDD, 0.275% on VSS)
    * - R2-5
      - A reset that asserts asynchronously gates the handshake outputs between clock edges.
      - medium
@@ -189,7 +191,7 @@ The review found three faults, which the plan now answers.
        registers 1.94 times, so such legs only move a partition along the partition's ratio.
      - high
      - Each leg is sized from two equations, one a corner, with delay cells that scale differently
-       from the clock buffers, and the corner tile's tree hangs on a leg of its own (doc/plan.rst,
+       from the clock buffers, and the corner tile's tree hangs on a leg of its own (Laburnum-LFE plan,
        Clock tree).
      - The clock tree stage's report of each partition's register mean against the top's at SS and FF
        (run r36); ``make check-flat-timing``

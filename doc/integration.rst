@@ -96,22 +96,15 @@ In scan shift both clocks run at 10 ns. ``mgmt_clk`` is asynchronous to ``core_c
 
 The port budgets below count from the mean clock arrival at the block's registers behind the ports, not
 from the clock pin. Your registers that exchange data with the block should therefore be clocked at
-that arrival, so your tree reaches ``core_clk`` earlier by the block's insertion delay:
+that arrival, so your tree reaches ``core_clk`` earlier by the block's insertion delay, given in the
+table of means below.
 
-=======  ===================================  =======================================  ========
-Corner   ``core_clk`` to the top's registers  ``core_clk`` to the partitions'          Run
-                                              registers
-=======  ===================================  =======================================  ========
-Slow     442.2 to 458.2 ps, mean 450.8 ps     405.8 to 419.3 ps, that is 31.5 to 45.0  r22
-                                              ps before the top's mean
-Fast     mean 232.6 ps                        235.6 to 249.4 ps, that is 3.0 to 16.8   r22
-                                              ps after the top's mean
-=======  ===================================  =======================================  ========
-
-Inside each partition, its registers are clocked a mean 194.3 ps after its clock pin at the slow corner,
-144.7 ps at the typical corner and 117.2 ps at the fast corner (run r10). In the final layouts (runs r35 and r36) a trunk from the ``core_clk`` pin feeds
-each partition's clock pin and the corner tile's own tree (doc/plan.rst, Clock tree). Timed flat across
-the hierarchy on the sign-off parasitics, with late arrivals, the registers of ``core_clk`` are clocked
+Inside each partition, its registers are clocked after its clock pin by a mean of 181.1 ps at the slow
+corner, 136.2 ps at the typical corner and 111.4 ps at the fast corner, with spreads of 15.4, 11.5 and
+13.4 ps (the midpoints of early and late arrival, as the partition's timing views state them, run r40).
+In the final layouts (runs r35 and r36) a trunk from the ``core_clk`` pin feeds each partition's clock
+pin and the corner tile's own tree (doc/plan.rst, Clock tree). Timed flat across
+the hierarchy on the sign-off parasitics of run r38, with late arrivals, the registers of ``core_clk`` are clocked
 at these means:
 
 =========================  ==============================  ==============================
@@ -184,10 +177,10 @@ counted from the mean register clock arrival of the port's clock. Every port is 
      - 4.5 ns
 
 Every output comes from a register, and the handshake outputs (``key_ready``, ``res_valid``,
-``ctl_ack``) are gated only by their domain's synchronized reset. After the top's ECO stage its own
-timing meets every budget with +48.8 ps of setup slack at the slow corner in functional mode and +6.1 ps
-of hold slack at the fast corner in both modes (run r23), with 9.2 ps of port skew (run r24). These
-figures see the partitions through their timing views.
+``ctl_ack``) are gated only by their domain's synchronized reset. On the final layout the top meets
+every budget with @SETUP@ ps of setup slack at the slow corner in functional mode and @HOLD@ ps of
+hold slack at the fast corner in both modes, with @PORTSKEW@ ps of port skew (run r41). These figures
+see the partitions through their timing views.
 
 Resets
 ------
@@ -214,15 +207,14 @@ Pin             Functional mode (``test_mode`` low)       Scan shift (``test_mod
 ==============  ========================================  ================================================
 ``core_rst_n``  Reaches only the first stage of its       Drives the core registers' resets through the
                 synchronizer, within one ``core_clk``     synchronizer's bypass and reaches its first
-                period from its input delay. No hold is   stage as data, timed on ``core_clk``. Hold into
-                checked.                                  the first stage is +38.1 ps at the fast corner
-                                                          and +114.9 ps at the slow one (run r23).
-``mgmt_rst_n``  The same, within one ``mgmt_clk``         The same on ``mgmt_clk``, with at least +50.7 ps
-                period.                                   of hold at the fast corner (run r23).
+                period from its input delay. No hold is   stage as data, timed on ``core_clk``.
+                checked.
+``mgmt_rst_n``  The same, within one ``mgmt_clk``         The same on ``mgmt_clk``.
+                period.
 ==============  ========================================  ================================================
 
-Timed flat across the hierarchy on the final layouts, the reset pins' shift hold into their first
-synchronizer stage is +53.9 ps (``core_rst_n``) and +53.8 ps (``mgmt_rst_n``) at the slow corner, and
+Timed flat across the hierarchy on the final layouts and the sign-off parasitics (run r38), the reset
+pins' shift hold into their first synchronizer stage is +53.9 ps (``core_rst_n``) and +53.8 ps (``mgmt_rst_n``) at the slow corner, and
 +25.7 ps and +22.2 ps at the fast corner.
 
 Test
@@ -340,7 +332,9 @@ Views
 ``make handoff`` builds the views of each level: GDS, LEF, Liberty for the slow, typical and fast
 corners, netlist, SPEF and SDC for each mode, and reads them back (README, Building). The chip's
 technology LEF must define the OVERLAP layer, since the top's LEF describes the L by an OVERLAP
-polygon. The views of the final layouts were not yet read back in one ``make handoff`` run.
+polygon. The views of the final layouts were written and read back in one ``make handoff`` run (run
+r40): the notch check found no shape of the top in the notch on any layer of the GDS or the LEF, and
+each netlist with its SPEF and each Liberty view was timed at its own corner.
 
 Figures that rest on estimates
 ------------------------------
@@ -354,5 +348,7 @@ Figures that rest on estimates
 * The top's drop at a partition. The sign-off command joins each partition's current to its M6 pins at
   the partition's centre line (run r30), and every copy counts with the power of the partition's own
   run.
-* The bump phase. Only the centred array and the one from (25, 25) um were measured, since the chip's
-  bump map is not known to the block.
+* The bump array. The chip's bump map is not known to the block. The array's origin was swept over one
+  period of the checkerboard on a 1 um grid, and the virus drop was run at the six worst origins (runs
+  r32 and r37). The block is signed off at the worst of them, (7, 7) um (Laburnum-LFE power grid
+  record, section Bump array).

@@ -3,9 +3,8 @@ Laburnum-LFE interface
 
 Laburnum-LFE looks up IPv4 destination keys in an indexed, partitioned prefix table. The packet parser
 hands it up to four keys a cycle, and it returns one 64-bit next-hop record for each key to the
-forwarding stage, in the order in which the keys arrived. This document gives what you can see at the
-ports and through the registers, exactly enough to verify the block from it. The plan (doc/plan.rst)
-gives the structure behind it.
+forwarding stage, in the order in which the keys arrived. The ports and registers below are enough to
+verify the block, and Laburnum-LFE plan gives the structure behind them.
 
 Clocks and resets
 -----------------
@@ -22,12 +21,12 @@ Signal                  Use
 ``mgmt_rst_n``          management reset, active low, asynchronous at the pin
 ======================  ===========================================================================
 
-Each reset is synchronized to its own clock on both edges: the block samples the pin through two
+Each reset is synchronized to its clock on both edges. The block samples the pin through two
 flip-flops, and its logic enters and leaves reset at the second rising edge of its clock that sees the
 new level. The handshake outputs of a domain (``key_ready`` and ``res_valid`` on the core side,
 ``ctl_ack`` on the management side) are gated by that synchronized reset, so they fall at the same edge
 at which the logic behind them enters reset, and every handshake output changes only on a rising edge
-of its own clock. A transfer can therefore still complete at the first edge after the pin falls. Its
+of its clock. A transfer can therefore still complete at the first edge after the pin falls. Its
 contents are lost with the rest of the logic's state. At power-up the registers hold arbitrary values,
 so every output is undefined until the logic has entered reset, and you must judge none before then.
 
@@ -218,7 +217,7 @@ commands in bits 1:0.
 =====  ===========  ==========================================================================
 Code   State        Meaning
 =====  ===========  ==========================================================================
-0      free         holds no group; the rebalancer may pick it as a move target
+0      free         holds no group. The rebalancer may pick it as a move target
 1      reserved     held by software, which may write its rows by slot
 2      mapped       a valid directory entry names it, or keys that read it before a flip or a
                     directory write are still in flight
@@ -250,11 +249,11 @@ the entry as the lookups see it.
 Table rows
 ~~~~~~~~~~
 
-A row is 128 bits, written and read as four 32-bit words, word ``w`` being bits ``32w+31:32w``. The
-bank SRAM has no write mask, so a row is always written whole. Writes of words 0, 1 and 2 (to any row
-address) are held in a staging register at the top. A write of word 3 completes the row: the block
-writes ``{word 3, staged word 2, staged word 1, staged word 0}`` to the row that word 3 addresses, in
-one SRAM write, and acknowledges word 3 only when that write is done. You must therefore write words
+A row is 128 bits, written and read as four 32-bit words, word ``w`` being bits ``32w+31:32w``.
+Because the bank SRAM has no write mask, a row is always written whole. Writes of words 0, 1 and 2 (to
+any row address) are held in a staging register at the top. A write of word 3 completes the row. The
+block writes ``{word 3, staged word 2, staged word 1, staged word 0}`` to the row that word 3 addresses,
+in one SRAM write, and acknowledges word 3 only when that write is done. You must therefore write words
 0, 1, 2 and 3 of a row in that order. A read of any word reads the row from the SRAM and returns the
 word.
 
@@ -263,14 +262,14 @@ The address is translated once, when word 3 is written, so a move cannot split a
 to a row of a group that is being moved goes to the source slot and marks the row to be copied again.
 
 ``ROW_BY_SLOT`` addresses a row by its physical bank and slot. A write fails unless the slot is
-reserved, so software can load a new group but can never write a slot that lookups or a move use.
+reserved. Software can therefore load a new group but cannot write a slot that lookups or a move use.
 Reads work in every state.
 
 A table operation waits for a cycle in which its bank serves no lookup. If it has waited 32 cycles it
 takes the next cycle. Each partition serves one table operation at a time, so during a group move an
 operation first waits for a copy access in flight on its partition to end, and that access can itself
-wait 32 cycles for its bank. A lookup of a row and a write of that row are ordered by their SRAM accesses:
-a key whose beat transferred after the write was acknowledged sees the new row, and a key in flight
+wait 32 cycles for its bank. A lookup of a row and a write of that row are ordered by their SRAM accesses.
+A key whose beat transferred after the write was acknowledged sees the new row, and a key in flight
 during the write may see either row, never a mix of the two.
 
 Next-hop records
@@ -301,12 +300,12 @@ back when its bank queue entry is freed. ``OCCUPANCY[b]`` is the number of credi
 
 With ``REBALANCE.enable`` set, the decision logic picks:
 
-* the source bank: the bank with the highest occupancy, when it is above ``threshold``; the lowest
-  bank number wins a tie,
+* the source bank: the bank with the highest occupancy, when it is above ``threshold``, with a tie
+  going to the lowest bank number,
 * the entry: the lowest-numbered valid entry that maps a slot of the source bank, other than the entry
   of a move that is copying or being cancelled,
 * the target: the bank with the lowest occupancy that has a free slot and whose occupancy is below
-  ``threshold - margin``; the lowest bank number wins a tie, and the lowest free slot in it is used.
+  ``threshold - margin``, with a tie going to the lowest bank number, and the lowest free slot in it.
 
 It registers a decision within 7 cycles of the credit change that made it possible, whether or not a
 move is running. ``DECISION_TIME`` is loaded when a decision is registered while none waits. One
@@ -379,8 +378,8 @@ After either reset
 
 Before it takes a new request that needs the core, the management side sends one flush request across
 the crossing, which does nothing, and waits for its acknowledge and for the acknowledge to fall again.
-The core acknowledges a request only when it has no control operation in progress, so an operation
-still running from before the reset can never acknowledge a new request. A request raised in the first
+The core acknowledges a request only when it has no control operation in progress. An operation still
+running from before the reset therefore cannot acknowledge a new request. A request raised in the first
 cycle after the reset ends waits for the flush and then completes normally.
 
 Concurrent requests on one resource
@@ -389,9 +388,9 @@ Concurrent requests on one resource
 ================================================  ==============================================
 Case                                              Outcome
 ================================================  ==============================================
-Lookup and row write on one row                   Ordered by SRAM access; see Table rows
+Lookup and row write on one row                   Ordered by SRAM access (see Table rows)
 Directory write and lookups in flight             A key uses the entry that it read at its
-                                                  directory stage; keys transferred after the
+                                                  directory stage. Keys transferred after the
                                                   write's acknowledge use the new entry
 Row write by entry to the moving group            Goes to the source slot and sets the row dirty;
                                                   the flip waits for the recopy
@@ -401,15 +400,15 @@ target slot
 Directory write that unmaps a slot while keys     The old slot stays mapped, and the write is
 that read it are in flight                        acknowledged after those keys have returned
 Row write by entry in the cycle of a flip         Goes to the slot that the entry names when
-                                                  word 3 is translated; a write to the source
+                                                  word 3 is translated. A write to the source
                                                   before the flip marks the row dirty, so the
                                                   flip waits for its copy
 Cancel while a copy access is in flight           The target becomes free when the access ends
 Row write by slot to a mapped or target slot      Fails
 Two entries mapped to one slot                    The second write fails
 Next-hop write and retirement                     Takes one retirement cycle, after at most 32
-                                                  cycles; lanes of a beat agree
-Beats to a bank without credits                   The beat waits whole; ``key_ready`` falls
+                                                  cycles. Lanes of a beat agree
+Beats to a bank without credits                   The beat waits whole and ``key_ready`` falls
 Control request during core reset                 Completes with ``ctl_err``
 ================================================  ==============================================
 
@@ -421,8 +420,8 @@ logic directly. With ``scan_en`` high every flip-flop except the reset synchroni
 along its chain on each rising edge of its clock, the partitions' flip-flops one cycle late as below.
 Chain ``k`` for ``k`` from 0 to 15 runs from ``scan_in[k]`` through chain ``k mod 4`` of partition
 ``k / 4`` and then through part of the top's ``core_clk`` flip-flops to ``scan_out[k]``. Chain 16 holds
-the ``mgmt_clk`` flip-flops. A scan flip-flop of the kit has an inverting output, so a chain may invert.
-The lengths, order and inversion of the chains are given by the layout's scan report.
+the ``mgmt_clk`` flip-flops. Because a scan flip-flop of the kit has an inverting output, a chain may
+invert. The lengths, order and inversion of the chains are given by the layout's scan report.
 
 Each partition registers ``scan_en`` once at its edge, so ``scan_en`` reaches the partitions' flip-flops
 one ``core_clk`` cycle later than the top's. A partition flip-flop shifts at a rising edge of ``core_clk``

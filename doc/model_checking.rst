@@ -4,8 +4,7 @@ Model checking of the group move
 The group move is the one protocol of Laburnum-LFE in which several units act on shared state at
 once. The rebalancer copies a group while lookups read it, the control port writes rows and directory
 entries, and the bank arbiters order all of their SRAM accesses. Two Murphi models check this protocol
-at the smallest size at which these requests collide. This document says what each model holds, what
-it leaves out, how long it runs, what it found, and which testbench cases follow from it.
+at the smallest size at which these requests collide.
 
 Running the models
 ------------------
@@ -63,12 +62,12 @@ BANKS               2          each bank in a partition of its own, so that a co
 SLOTS_PER_BANK      2
 ENTRIES             2          both mapped to one bank at the start
 ROWS                2          rows of a group
-VALUES              2          contents of a row; a write always changes the row
+VALUES              2          contents of a row. A write always changes the row
 REQUESTS            4          control requests in one run
 ==================  =========  =================================================================
 
-Banks, slots and entries are scalarsets, so the checker merges states that differ only by their
-names. The model leaves out:
+Because banks, slots and entries are scalarsets, the checker merges states that differ only by
+their names. The model leaves out:
 
 * more than four control requests in one run, and more than one key in flight,
 * the cycle timing, the priority after 32 cycles and the occupancy that drives the decision, which
@@ -91,11 +90,11 @@ other lookups taking each bank, ``res_ready``, a control row write, and a move d
 ==================  ===========================================================================
 Stage               Step in the model
 ==================  ===========================================================================
-select              the key waits here; it gets its reorder slot when it enters the directory
+select              the key waits here. It gets its reorder slot when it enters the directory
                     stage, and the allocation pointer counts it from the next cycle
 directory           reads the entry, checks the credit of its bank, and waits whole when the
                     bank's queue is full, reading the directory again in the next cycle
-queue               one key a bank; the arbiter grants other traffic, the queued key or the
+queue               one key a bank. The arbiter grants other traffic, the queued key or the
                     table operation, which takes the cycle after waiting ``WAIT_BOUND`` cycles
 done                the key has read its row and waits in the reorder buffer
 retire              the oldest done key retires when ``res_ready`` is high
@@ -111,7 +110,7 @@ BANKS               2          one partition each
 SLOTS_PER_BANK      2
 ROWS                2
 VALUES              2
-ROB                 2          reorder slots; pointers count to 4 with the wrap bit
+ROB                 2          reorder slots. Pointers count to 4 with the wrap bit
 WAIT_BOUND          2          the bound of 32 cycles, cut down
 STALL_LIMIT         5          cycles the copy engine may wait between two of its steps
 ==================  =========  ==================================================================
@@ -289,8 +288,8 @@ message model.
 Two faults of the pipeline model itself first hid real hazards, and were found because a draft rule
 passed. The model gave a key its reorder slot one stage early, which left a spare cycle, so the
 pointer copy that was a cycle late did no harm. It also let the flip see a dirty bit that the
-control unit set in the same cycle. Once the allocation was moved to the stage where the plan puts it
-and every unit read the registers of the last cycle, both draft rules failed.
+control unit set in the same cycle. Once the allocation was moved to the stage where Laburnum-LFE plan
+(Pipeline) puts it and every unit read the registers of the last cycle, both draft rules failed.
 
 Directed testbench cases
 ------------------------
@@ -311,10 +310,10 @@ Case                              Steps and expected outcome
                                   ``DIRECTORY[e]`` of the moving entry with its own value. The move
                                   is counted as cancelled and ``SLOT[target]`` reads 3 until the read
                                   ends, then 0. Reserve the old target, write its rows by slot, map a
-                                  spare entry to it and look it up: the new rows come back.
+                                  spare entry to it and look it up. The new rows come back.
 ``move_cancel_source_freed``      Cancel as above by unmapping the moving entry while its copy read
                                   waits. When the unmap is acknowledged, free, reserve and write the
-                                  old source by slot, map it again and look it up: the new rows come
+                                  old source by slot, map it again and look it up. The new rows come
                                   back.
 ``move_write_translate_hold``     Write rows of the moving entry by entry back to back for the whole
                                   move, so that writes meet the move's start, the copies of their
@@ -328,15 +327,15 @@ Case                              Steps and expected outcome
                                   no move of that entry starts and the reserved slot stays reserved.
 ``dir_unmap_key_in_flight``       Send keys of entry ``e`` with ``res_ready`` low, then unmap
                                   ``e``. The unmap is not acknowledged and ``SLOT`` of the old slot
-                                  reads 2 until the results of those keys have left; then it reads
+                                  reads 2 until the results of those keys have left. Then it reads
                                   1. A row write by slot to it before then is impossible, because
                                   the request has not completed.
 ``move_flip_pointer``             Send keys of the moving entry in every cycle around the flip with
                                   ``res_ready`` low. ``SLOT`` of the old slot reads 2 until the last
                                   key that could have used it has retired, then 0. Reserve and
-                                  write it at once: no earlier key returns the new rows.
+                                  write it at once. No earlier key returns the new rows.
 ``move_full_load``                Send keys at full rate to every bank, with no idle cycle in the
-                                  source or target bank, during a move. The move ends; the
+                                  source or target bank, during a move. The move ends. The
                                   testbench allows 4,000 cycles, from 32 rows, two accesses a row,
                                   33 cycles of waiting and about 12 of transfer each.
 ``slot_write_after_flip``         After a move, write a row by slot to the old source slot. It fails
@@ -356,10 +355,10 @@ move. Each is now in the specification in the words below.
 Directory writes
 ~~~~~~~~~~~~~~~~
 
-The first draft of the specification said that the slot that entry ``e`` mapped before becomes reserved at once, so that
-software can free it once the keys that used it have returned. Software cannot see when that is, and
-the message model shows a key that reads the slot after software has written it by slot (case
-``dir_unmap_key_in_flight``). The specification now says:
+The first draft of the specification said that the slot that entry ``e`` mapped before becomes
+reserved at once, so that software can free it once the keys that used it have returned. Software cannot
+see when that is, and the message model shows a key that reads the slot after software has written it by
+slot (case ``dir_unmap_key_in_flight``). The specification now says:
 
     A write of ``DIRECTORY[e]`` with bit 31 set maps entry ``e`` to the written bank and slot. It is
     accepted when the slot is reserved, or is the slot that entry ``e`` already maps. The slot then
@@ -402,7 +401,7 @@ Case                                              Outcome
 Directory write that unmaps a slot, keys in       The old slot stays mapped and the write is
 flight that read it                               acknowledged after those keys have returned
 Row write by entry in the cycle of a flip         Goes to the slot that the entry names when
-                                                  word 3 is translated; a write to the source
+                                                  word 3 is translated. A write to the source
                                                   before the flip marks the row dirty, so the
                                                   flip waits for its copy
 Cancel while a copy access is in flight           The target becomes free when the access ends

@@ -5,8 +5,7 @@ Laburnum-LFE is the route lookup front end of an edge-router line card. It takes
 keys a cycle from the packet parser at 850 MHz, finds the longest matching prefix of each in an indexed,
 partitioned table, and returns a 64-bit next-hop record for each key to the forwarding stage in arrival
 order. The chip holds two copies, one for each 1.6T half of the card. The ports, registers and
-behaviour are specified in doc/interface.rst. This document gives the structure, the pipeline, the
-floorplan, the clocks and the power grid, and derives the main sizes and margins.
+behaviour are specified in Laburnum-LFE interface.
 
 Levels
 ------
@@ -180,10 +179,10 @@ bank table      ``fakeram_256x128``  16     partitions  256 rows of two prefix e
 next-hop table  ``fakeram_256x64``   4      corner      256 records of 64 bits, one copy a lane
 ==============  ===================  =====  ==========  =========================================
 
-Both macros have their pins on the left edge on M4 and obstruct M1 to M4. Their Liberty views are
-typical only, so timing through them is derated by 10% and every figure that rests on them is an
-estimate. The kit's simulation model ORs each write into the row, so the project's own model in sim/
-replaces the row on a write.
+Both macros have their pins on the left edge on M4 and obstruct M1 to M4. Because their Liberty views
+are typical only, timing through them is derated by 10% and every figure that rests on them is an
+estimate. The kit's simulation model ORs each write into the row. The project's model in sim/ replaces
+the row on a write instead.
 
 Clocks and resets
 -----------------
@@ -215,8 +214,8 @@ QUEUE_DEPTH    Partition, synth/placed  Top, placed        Total placed
 24             15,515 / 17,289          38,276             107,432
 =============  =======================  =================  ===================
 
-Every depth in the range leaves the total under 118,000, so ``QUEUE_DEPTH`` is 24, the nearest. The
-clock trees and hold repair add cells later, which these counts leave out.
+Every depth in the range leaves the total under 118,000, and ``QUEUE_DEPTH`` is therefore 24, the
+nearest. The clock trees and hold repair add cells later, which these counts leave out.
 
 With the real control units the top placed 47,808 cells (run r22), so the total at first placement is
 4 x 17,289 + 47,808 = 116,964, which is the requirements' 118,000 placed cells. The split between the
@@ -224,7 +223,8 @@ levels differs from the first estimate (18,000 for the top, 25,000 for each part
 holds 11,097 ``core_clk`` registers (run r22): the reorder buffer, the next-hop result registers, the
 directory and the dispatch queues. Each level's cell limit in its sign-off configuration is twice its
 synthesized size at ``QUEUE_DEPTH`` 24 (15,515 for the partition, 41,627 for the top), rounded up.
-The routed counts, split by the cells that the tree, repair and port buffering add, are in the README.
+The routed counts, split by the cells that the tree, repair and port buffering add, are in the README,
+section Cells.
 
 Partition floorplan
 -------------------
@@ -276,13 +276,13 @@ Notch                               278.964 x 260.934 um, from (145.476, 148.464
 L area                              100,974 um2 (the notch is 41.9% of the box)
 ==================================  ====================================================
 
-P0 and P1 stand up the vertical arm in R0, so their pin edges face the channel along the notch. P2 and
-P3 lie along the horizontal arm in MY, so P2's pins face the corner tile and P3's the channel between
-P2 and P3. The horizontal arm stands one channel above the bottom edge: the first floorplan, without
-that channel, overflowed by 577 tracks in the channel above P2 (run r03), so the buses to P3 are split
-between the channel above P2 and the channel below the arm.
+P0 and P1 stand up the vertical arm in R0, with their pin edges facing the channel along the notch. P2
+and P3 lie along the horizontal arm in MY, so P2's pins face the corner tile and P3's the channel
+between P2 and P3. The horizontal arm stands one channel above the bottom edge. The first floorplan,
+without that channel, overflowed by 577 tracks in the channel above P2 (run r03). The buses to P3 are
+therefore split between the channel above P2 and the channel below the arm.
 
-The channels where the buses meet carry no rows, so no repair buffer can hold a bus there: the notch
+The channels where the buses meet carry no rows, so no repair buffer can hold a bus there. The notch
 channel beside the vertical arm and the 12 x 12 um corner crossing have neither rows nor M5 and M6
 straps, and the rows of the channel under P1 end 12 um short of the crossing (run r21). The rows where
 the channel between P0 and P1 meets the notch channel stay, for the buffers of both partitions' pins.
@@ -311,7 +311,7 @@ Clock tree
 
 ``core_clk`` enters at the inside corner and drives the trunk's root buffer (BUFx16f, LVT), which
 stands in the corner tile's top right corner. The root feeds five legs. One goes to the root of the
-corner tile's own tree and one goes to each partition's clock pin. The corner tile's tree is built by
+corner tile's tree and one goes to each partition's clock pin. The corner tile's tree is built by
 the tool for the top's 11,097 registers and 412 clock gates alone. The partitions' clock pins are taken
 off the clock net while it is built, so the tool still balances the gated branches against the free
 ones, and the trunk is put between the clock pin and that tree's root afterwards. A trial that built the
@@ -319,10 +319,11 @@ tree on a tap net of the trunk instead (``clock_tree_synthesis -clk_nets``) left
 unbalanced, with the registers spread over 184 ps at placement.
 
 Each partition leg has a driver at the root, a long wire to an end buffer in the rows nearest its
-partition, and a wire from there to the clock pin. The notch channel has no rows, so the end buffers of
-P0 and P1 stand where the channel between P0 and P1 meets the notch channel. P2's stands at the foot of
-the corner tile's east column and P3's at the head of the channel between P2 and P3. These places give
-the legs' wires similar lengths in two pairs (P0 with P2, P1 with P3), though not equal delays:
+partition, and a wire from there to the clock pin. Because the notch channel has no rows, the end
+buffers of P0 and P1 stand where the channel between P0 and P1 meets the notch channel. P2's stands at
+the foot of the corner tile's east column and P3's at the head of the channel between P2 and P3. These
+places give the legs' wires similar lengths in two pairs (P0 with P2, P1 with P3), though not equal
+delays:
 
 =====  ===============  ======================  =================  ==================
 Leg    Long wire        End buffer to pin       Wire delay, SS/FF  Slew at pin, SS/FF
@@ -343,24 +344,25 @@ Two-corner balance
 A partition's registers are clocked at the arrival at its clock pin plus the latency that its timing
 view gives for the pin's slew. The view's clock tree path arcs carry the partition's mean register
 latency (212.4 ps against 211.7 ps measured inside the partition at the slow corner). Every figure here
-is a late arrival at its own corner, with one corner loaded in each session, and counts from the
+is a late arrival at its corner, with one corner loaded in each session, and counts from the
 trunk's root. A leg p balances the corner tile at corner c when::
 
     leg_p(c) + V_p(c) = T(c)
 
 where T is the corner tile's path from the root to its mean register (the Top row below, through its
-leg and tree) and V_p is the view latency. A leg holds cells, whose delay grows by a ratio r from the fast corner to the slow one, and wire, whose
-delay does not change. Subtracting the fast equation from the slow one leaves the cells::
+leg and tree) and V_p is the view latency. A leg holds cells, whose delay grows by a ratio r from the
+fast corner to the slow one, and wire, whose delay does not change. Subtracting the fast equation from
+the slow one leaves the cells::
 
     cells_p(FF) x (r - 1) = [T(SS) - T(FF)] - [V_p(SS) - V_p(FF)] = 120.5 - 91.0 = 29.5 ps
 
 The corner tile's path and the partition's view scale alike (1.63 and 1.68), so each leg must itself
 scale like a cell path. With the LVT buffers of the legs (r = 1.75 at their loads), a leg meets both
 corners with 39 ps of cells at FF (69 ps at SS) and 19 ps of wire. The partition legs cross 190 to 230
-um without a row on the way, which gives them 27 to 39 ps of wire, so they are too long at both corners
-by a nearly equal amount. The corner tile's leg makes up that amount with delay cells. No cell scales
-as little as wire, and SLVT scales least (r = 1.6 to 1.75 at light load), so the leg holds two BUFx6f
-SLVT buffers. The error that remains is P0's extra wire, which the rows do not allow to shorten.
+um without a row on the way, which gives them 27 to 39 ps of wire. They are therefore too long at both
+corners by a nearly equal amount. The corner tile's leg makes up that amount with delay cells. No cell
+scales as little as wire, and SLVT scales least (r = 1.6 to 1.75 at light load), so the leg holds two
+BUFx6f SLVT buffers. The error that remains is P0's extra wire, which the rows do not allow to shorten.
 
 ===  ==============  ==============  ================  ================  ================
 Leg  Leg SS/FF       Cells SS/FF     View SS/FF        Sum SS/FF         From top SS/FF
@@ -376,7 +378,8 @@ The figures come from the trunk run's extracted top, timed on the partition view
 loaded at a time (run r33). With early arrivals the partitions lie -6.3 to +10.6 ps from the top's
 mean at SS and -1.3 to +12.4 ps at FF. The worst offset, 14.8 ps, is well inside the 35 ps that each
 corner allows. Flat timing across the hierarchy read a spread of 47.7 ps at SS and 35.6 ps at FF over
-all ``core_clk`` registers, against the specification's 100 ps. Making the end buffers RVT (r = 1.9)
+all ``core_clk`` registers of that run, against the requirements' 100 ps. On the final layouts with the
+sign-off parasitics the spread is 40.4 ps at SS and 37.5 ps at FF (run r38). Making the end buffers RVT (r = 1.9)
 would let a leg carry 26 ps of wire at balance, close to the 27 to 34 ps of P1, P2 and P3. That change
 has not been built.
 
@@ -401,30 +404,30 @@ Power grid and IR drop
 
 The limit is 3% of the supply on each rail at 1.25 times the virus power, that is 2.4% at the virus
 power. It is shared as 0.7% inside a partition, measured from its M6 pins, and 1.7% at the top, from the
-bumps to the partition pins and the top's own cells. The sign-off command measures drop on the virus
+bumps to the partition pins and the top's cells. The sign-off command measures drop on the virus
 run's activity at the typical corner.
 
 =========  ============  ==============================================================
 Level      Layers        Use
 =========  ============  ==============================================================
 partition  M1, M2        rails
-partition  M5, M6        straps at 5.4 um pitch; an M5 grid at 2.7 um over each SRAM
-                         reaches its M4 supply pins; the M6 straps are the power pins
+partition  M5, M6        straps at 5.4 um pitch. An M5 grid at 2.7 um over each SRAM
+                         reaches its M4 supply pins. The M6 straps are the power pins
 top        M1, M2, M5,   the same in the corner tile and the channels
            M6
 top        M7            0.544 um straps at a 20.8 um pitch over the whole L, joined to
                          the partitions' M6 pins by V6, sparse so that buses over the
-                         partitions keep most M7 tracks; seven pitches match the
+                         partitions keep most M7 tracks. Seven pitches match the
                          partition stride, so every copy gets the same seven columns
-top        M8, M9        power only, 1.6 um straps at a 10 um pitch under the bumps
+top        M8, M9        power only, two 1.4 um straps of each net every 10 um (run r36)
 =========  ============  ==============================================================
 
 Bumps lie on a 50 um array over the whole L, VDD and VSS in a checkerboard, each on a 16 um pad over
 the M9 straps, and the sign-off sources are points on the M9 straps under each pad.
 
-The power estimate behind the grid counts each SRAM as accessed every cycle: 3.2 mW for each
-256x128 and 1.9 mW for each 256x64, so 12.8 mW of SRAM in a partition and 7.6 mW at the top. With
-about 22 mW of logic and clock in a partition and 17 mW at the top, the block draws about 35 mW a
+The power estimate behind the grid counts each SRAM as accessed every cycle, at 3.2 mW for each
+256x128 and 1.9 mW for each 256x64. That gives 12.8 mW of SRAM in a partition and 7.6 mW at the top.
+With about 22 mW of logic and clock in a partition and 17 mW at the top, the block draws about 35 mW a
 partition and 25 mW at the top, 165 mW in all, or 1.6 W/mm2 over the L's 0.101 mm2. At 0.7 V that
 is about 236 mA, or 11 to 14 mA for each of a rail's bumps. The sign-off run's power report replaces
 these estimates, and the Liberty views of the SRAMs, which give about 2.42 mW whenever the SRAM is
@@ -433,17 +436,18 @@ the 256x64).
 
 The partition's M6 straps are fed in silicon only where the top's M7 straps cross them, every 20.8 um,
 so a partition measured from its whole M6 pins would leave out the drop along each M6 strap between two
-feeds (design review R2-4). The partition's sign-off run is therefore fed only at the V6 sites where the
+feeds (Design review, R2-4). The partition's sign-off run is therefore fed only at the V6 sites where the
 top's M7 straps cross its M6 pins. ``make ir-sources-partition`` finds those sites in the top's grid and
 takes each rail from the copy whose pins lie farthest from a crossing, since the mirrored copies' columns
-do not fall where P0's do (design review R4-3): VDD from P3 and VSS from P0, each with seven columns and
-161 crossings, every pin point within 10.4 um of one (run r32).
+do not fall where P0's do (Design review, R4-3). VDD comes from P3 and VSS from P0, each with seven
+columns and 161 crossings, and every pin point lies within 10.4 um of one (run r32).
 
 At the first M7 pitch of 20.16 um, P2 had only six columns of each net, its pin edge 18.3 um beyond the
 last, and in run r11 the virus run's drop was 0.378% on VDD and 0.366% on VSS, against 0.293% and 0.289%
 when fed over the whole pins. The partition drew 15.58 mW, 12.83 mW of it in its SRAMs (an estimate, on
 the typical-only SRAM view). At the 20.8 um pitch the drop is 0.333% on VDD and 0.328% on VSS (run r32,
-also an estimate).
+also an estimate). With the sources of each rail taken from its sparsest copy and M5 opened on the pin
+edge, the final layout drops 0.286% on VDD and 0.275% on VSS (run r35, an estimate).
 
 The top's drop depends on where the chip's bump array falls on the L, which the block does not choose.
 ``make bump-sweep-top`` lays the array from every origin on a 1 um grid over one period of the

@@ -3,9 +3,9 @@ Laburnum-LFE power grid
 
 Laburnum-LFE takes its supply from bumps on a 50 um array over its L outline, VDD and VSS in a
 checkerboard. Each bump lands on the top's M9 straps, and the current runs down through the top's M9,
-M8 and M7 mesh. Over the corner tile and the channels it goes on through the top's own M6 and M5 straps
+M8 and M7 mesh. Over the corner tile and the channels it goes on through the top's M6 and M5 straps
 to the rails. Over a partition the M7 straps reach the partition's M6 straps, which are its supply pins,
-by a V6 array at every crossing, and the partition's own M6, M5 and rails carry it to the cells and the
+by a V6 array at every crossing, and the partition's M6, M5 and rails carry it to the cells and the
 four bank SRAMs. The block has one supply, VDD, and one ground, VSS.
 
 Every drop below is the sign-off command's static IR drop on the virus run at the typical corner, where
@@ -95,7 +95,7 @@ either side, at the kit's track pitches of 48 nm on M5 and 64 nm on M6 and M7.
      - horizontal, 23 of each net
      - whole width
      - The partition's supply pins, and its only metal that meets the top's M7 straps. Each strap is fed
-       only at its V6 crossings, 20.16 um apart on the current top grid. Fed at those crossings the drop
+       only at its V6 crossings, 20.16 um apart on the first top grid. Fed at those crossings the drop
        rises from 0.293% to 0.378% on VDD (runs r10 and r11). The distance along M6 to a feed costs
        0.085 points. A pair costs about 13 of the 84 M6 tracks of each pitch (16%).
 
@@ -222,7 +222,7 @@ tile, the channels and the next-hop SRAMs, because the partitions obstruct M1 to
      - The requirements keep M8 and M9 for power, and these straps cost no signal track. They carry the
        current sideways from the bumps to the corner tile, whose bottom left quarter lies up to 60 um
        from a bump at the worst origins of the array. At 1.6 um every 10 um the drop there was 13.5 to
-       17.2 mV (run r37, first grid). Two straps of each net every 10 um give 1.75 times the metal;
+       17.2 mV (run r37, first grid). Two straps of each net every 10 um give 1.75 times the metal.
        M8 allows no strap over 2 um wide, and straps of 1 um and more must stand 1 um apart.
    * - M9
      - VSS x 2.0, VDD x 4.5
@@ -297,7 +297,7 @@ Bump array
 The bump map is the chip's, not the block's, and the block's figures depend on where the array falls. The
 top's sign-off configuration is fed from points that ``flow/top/bump_sources.py`` places on the M9
 straps under each pad (``make bump-sources-top``). A pad is kept only when it lies whole inside the L
-and clear of the notch's M9 blockage. The current runs use the array centred on the die:
+and clear of the notch's M9 blockage. Runs r24 and r30 use the array centred on the die:
 
 ========================================  =============================================  =========
 Item                                      Value                                          Run
@@ -400,8 +400,8 @@ Change 2, the partition fed at the top's M7 crossings (run r11)
 
 In silicon a partition's M6 straps are fed only where the top's M7 straps cross them, so a run fed over
 the whole pins leaves out the drop along M6 between two feeds (Design review, R2-4). The partition's
-sign-off configuration now names as sources the V6 sites where the top's M7 straps cross its M6 pins
-in P2, which has the fewest crossings, six columns of each net or 138 points, with its pin edge 18.3 um
+sign-off configuration then named as sources the V6 sites where the top's M7 straps cross its M6 pins
+in P2, which had the fewest crossings, six columns of each net or 138 points, with its pin edge 18.3 um
 beyond the last column. ``flow/partition/ir_sources.py`` finds them in the top's grid (``make
 ir-sources-partition``). The grid itself did not change.
 
@@ -440,7 +440,7 @@ The top's sign-off configuration gained the bump sources described under Bump ar
 is measured from the bumps rather than from every M9 strap. The grid did not change. Run r30 measured it
 on an early detailed route of the top, with 470 router markers still open, and the full sign-off of run
 r24 gave the same figures on the routed layout of run r22 (1.495% on VDD, 1.526% on VSS). These are the
-top's current figures.
+top's figures at the first M7 pitch.
 
 Run r30 found the cause of the drop in its current table. The sign-off command joins each partition's
 current to its M6 pins at the instance's centre line, 66.744 um from its west edge, with one node on
@@ -508,8 +508,8 @@ measured, against 2.4%.
 
 No partition map of this measurement is kept in runs/pictures.
 
-Changes under way
-~~~~~~~~~~~~~~~~~
+Changes after run r30
+~~~~~~~~~~~~~~~~~~~~~
 
 Three changes follow from run r30, and each is judged on the rebuilt top:
 
@@ -566,9 +566,10 @@ The top's sign-off configuration is fed from the worst after it, (7, 7) um.
 Change 8, partition sources from the sparsest copy of each rail
 """""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
 
-``ir_sources.py`` judges each rail apart. All copies have 161 crossings of each net, so the pin edge's
-distance from the nearest column decides: VDD comes from P3 (4.91 um) and VSS from P0 (4.66 um). On the
-final partition, with M5 open on its pin edge, the drop is 0.286% on VDD and 0.275% on VSS (run r35).
+``ir_sources.py`` judges each rail apart. Because all copies have 161 crossings of each net, the pin
+edge's distance from the nearest column decides. VDD comes from P3 (4.91 um) and VSS from P0 (4.66 um).
+On the final partition, with M5 open on its pin edge, the drop is 0.286% on VDD and 0.275% on VSS (run
+r35).
 
 .. image:: ../runs/pictures/r35_partition_ir_vdd.png
    :width: 300
@@ -582,7 +583,7 @@ Change 9, M8 and M9 doubled
 At the worst origins the corner tile's bottom left quarter lies up to 60 um from a bump of a rail, and
 its current reaches it sideways on M9 and M8. Each net now has two 1.4 um straps every 10 um on both
 layers, 1.75 times the metal, since the layers allow no strap over 2 um and 1 um straps must stand 1 um
-apart (runs r36 and r37). Neither layer carries signals, so the change costs no track.
+apart (runs r36 and r37). Because neither layer carries signals, the change costs no track.
 
 .. image:: ../runs/pictures/r37_top_ir_vss_before.png
    :width: 300
@@ -636,8 +637,8 @@ Corner tile's bottom edge
 At the worst origins the worst spots are the next-hop SRAM ``u_copy_1``, the clock buffers
 ``clkbuf_leaf_22`` and ``clkbuf_leaf_25`` beside the SRAMs, and the cell ``_47607_`` at (27, 7.3) um.
 The maps of run r37 show the drop building up evenly over the whole quarter rather than at the SRAMs'
-grids or the buffers, so its cause is the sideways path from the bumps on M9 and M8, which change 9
-doubles. No strap over the SRAMs, no via array and no clock buffer was moved for it.
+grids or the buffers. Its cause is therefore the sideways path from the bumps on M9 and M8, which
+change 9 doubles. No strap over the SRAMs, no via array and no clock buffer was moved for it.
 
 What the figures rest on
 ------------------------
@@ -650,7 +651,7 @@ What the figures rest on
   these figures. Every power and drop figure here is an estimate for that reason.
 * Power and drop are measured at the typical corner only, at 0.7 V, on the virus run's activity in
   functional mode.
-* At the top each partition counts with the power of its own sign-off run, 15.58 mW, and all four
+* At the top each partition counts with the power of its sign-off run, 15.58 mW, and all four
   copies draw the same.
 * The sign-off command joins each partition's current to its M6 pins at the instance's centre line,
   one node on every pin (run r30). The top's figure for a partition is the drop at that line, and the
@@ -661,7 +662,7 @@ What the figures rest on
 * The bump array's origin is the worst of six measured from the sweep's worst (run r37). The chip's real
   bump placement is not known.
 * The figures of change 5 rest on a routed database whose signal wires do not match its grid.
-* Resistances are the kit's, whatever the flow's own resistance settings say.
+* Resistances are the kit's, whatever the flow's resistance settings say.
 
 What was not judged
 -------------------
