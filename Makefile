@@ -205,9 +205,10 @@ picture-top: $(BUILD)/lfe_top/final/lfe_top.gds
 # Rebuild both levels to GDS, judge each with the sign-off command, then write and read back the hand-off
 # views and run the own checks
 # Each sign-off run takes its own report folder, one level at a time. Every part runs even when an earlier
-# one fails; the target then names the parts that failed and fails. SIGNOFF_FLAGS=--release adds the
-# release bars.
-SIGNOFF_FLAGS ?= --record
+# one fails; the target then names the parts that failed and fails. The runs compare their figures with
+# runs/signoff.csv. Give SIGNOFF_FLAGS=--record to write them there instead, after a change that moves
+# them, or SIGNOFF_FLAGS=--release for the release bars, which compare too.
+SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF := $(foreach level,top partition,$(foreach corner,slow:SS fast:FF,\
   $(level):$(word 1,$(subst :, ,$(corner)))=$(BUILD)/signoff/lfe_$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef))
 signoff: gds-partition gds-top
