@@ -44,6 +44,33 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 717 H 87 V (first), 10 H 13 V (second)
      - not run
      - 406.3 x 392.0 um box (second), 38,282 cells
+   * - r10
+     - partition, cd9b24e with the stages of this commit
+     - GDS and full sign-off
+     - +130.6 (func, SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 router, 0 deck (13,362 markers in rules that stock blocks also break)
+     - die 133.5 x 124.5 um, 19,591 cells
+   * - r11
+     - partition IR fed at the top's M7 crossings, on r10
+     - sign-off power and IR
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - VDD 0.378%, VSS 0.366% (limit 0.7%)
+   * - r12
+     - partition, 0f2a593, layout of r10
+     - full sign-off, SIGNOFF PASS
+     - +130.6 (func, SS)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - die 133.5 x 124.5 um, 19,591 cells
    * - r20
      - top, real netlist on the placed partition views
      - global route
@@ -89,6 +116,15 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - --
      - 2,057,043 deck markers on a GDS with P2 and P3 misplaced
      - 53,703 cells, die 424.4 x 409.4 um
+   * - r30
+     - top IR fed from the bumps, on the routed top of r22
+     - sign-off power and IR
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - VDD 1.495%, VSS 1.526% (limit 1.7%); 1.134% and 1.174% with the M7 pitch proposed there, not built
    * - r31
      - top, 253832f: shared procedures, test pins at placement, hold in both modes
      - global route
@@ -107,33 +143,6 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 3 H (die), 0 at the corner
      - not run
      - 53,870 cells; partition VDD 0.333%, VSS 0.328%
-   * - r10
-     - partition, cd9b24e with the stages of this commit
-     - GDS and full sign-off
-     - +130.6 (func, SS)
-     - 0
-     - +8.7 (FF)
-     - 0
-     - 0 router, 0 deck (13,362 markers in rules that stock blocks also break)
-     - die 133.5 x 124.5 um, 19,591 cells
-   * - r11
-     - partition IR fed at the top's M7 crossings, on r10
-     - sign-off power and IR
-     - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - VDD 0.378%, VSS 0.366% (limit 0.7%)
-   * - r12
-     - partition, 0f2a593, layout of r10
-     - full sign-off, SIGNOFF PASS
-     - +130.6 (func, SS)
-     - 0
-     - +8.7 (FF)
-     - 0
-     - 0
-     - die 133.5 x 124.5 um, 19,591 cells
    * - r33
      - top, clock trunk in three attempts, on the r22 floorplan
      - GDS (flow), ECO
@@ -188,12 +197,30 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - --
      - not reached
      - IR VDD 1.254%, VSS 1.610% at (7, 7) um
-   * - r30
-     - top IR fed from the bumps, on the routed top of r22
-     - sign-off power and IR
+   * - r39
+     - top, b512134: whole sign-off of the final layout, second attempt
+     - sign-off, stopped at 1,960 s
+     - +100.0 (func, SS)
+     - 0
+     - +12.8 (FF, both modes)
+     - --
+     - not reached; LVS passes
+     - 56,116 cells
+   * - r40
+     - both levels from a clean checkout of dad6991; hand-off views
+     - GDS, partition SIGNOFF PASS, views read back
+     - +140.5 (partition, func, SS)
+     - 0
+     - +6.1 (partition, FF)
+     - 0 (as r35 and r36)
+     - 0 (partition)
+     - DEF and netlists byte-identical to r35 and r36
+   * - r41
+     - top, 6e09ce1: the figures-giving checks with --record, on the layout of r36
+     - sign-off, partial, recorded
+     - +100.0 (func, SS)
+     - 0
+     - +12.8 (FF, both modes)
+     - --
      - not run
-     - not run
-     - not run
-     - not run
-     - not run
-     - VDD 1.495%, VSS 1.526% (limit 1.7%); 1.134% and 1.174% with the M7 pitch proposed there, not built
+     - 56,116 cells; 84.0 mW
