@@ -179,8 +179,8 @@ counted from the mean register clock arrival of the port's clock. Every port is 
 Every output comes from a register, and the handshake outputs (``key_ready``, ``res_valid``,
 ``ctl_ack``) are gated only by their domain's synchronized reset. On the final layout the top meets
 every budget with +100.0 ps of setup slack at the slow corner in functional mode and +12.8 ps of
-hold slack at the fast corner in both modes (run r41). These figures see the partitions through their
-timing views.
+hold slack at the fast corner in both modes, and 20.2 ps of port skew at the slow corner (runs r41 and
+r42). These figures see the partitions through their timing views.
 
 Resets
 ------

@@ -359,13 +359,15 @@ At the final grid
 ==========================================  ===========  ===========  ========  ========
 Level, at the worst measured bump origin    VDD          VSS          Limit     Runs
 ==========================================  ===========  ===========  ========  ========
-Partition                                   0.286%       0.275%       0.7%      r35
-Top, array from (7, 7) um                   1.254%       1.610%       1.7%      r37
+Partition                                   0.286%       0.275%       0.7%      r35, r42
+Top, array from (7, 7) um                   1.254%       1.610%       1.7%      r37, r42
 Sum at the virus load                       1.540%       1.885%       2.4%
 Sum at 1.25 times the virus load            1.925%       2.356%       3%
 ==========================================  ===========  ===========  ========  ========
 
-The sum adds the worst spot of each level, wherever the two lie.
+The sum adds the worst spot of each level, wherever the two lie. The release run (r42) read the same
+figures at both levels from a clean checkout, with the top's configuration fed from the (7, 7) um
+origin.
 
 Changes to the grid
 -------------------

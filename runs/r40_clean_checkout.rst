@@ -7,16 +7,16 @@ Rebuild
 ``make signoff THREADS=6`` ran on a fresh clone of commit dad6991 with an empty build folder and an empty
 home. It rebuilt both levels from the RTL to GDS. Against the build of runs r35 and r36:
 
-====================================  ============================================
-File                                  Against r35 (partition) and r36 (top)
-====================================  ============================================
-``lfe_partition/final/*.def``, ``.v``  byte-identical
-``lfe_top/8_detail_place.def``         byte-identical
-``lfe_top/final/*.def``, ``.v``        byte-identical
-``*/final/*.gds``                      identical in every record but the library and
-                                       structure dates (4,517,358 and 17,792,817
-                                       records compared)
-====================================  ============================================
+=======================================  ================================================
+File                                     Against r35 (partition) and r36 (top)
+=======================================  ================================================
+``lfe_partition/final/*.def``, ``.v``    byte-identical
+``lfe_top/8_detail_place.def``           byte-identical
+``lfe_top/final/*.def``, ``.v``          byte-identical
+``*/final/*.gds``                        identical in every record but the library and
+                                         structure dates (4,517,358 and 17,792,817
+                                         records compared)
+=======================================  ================================================
 
 The layouts of r35 and r36 therefore come from the committed files. The partition's whole sign-off in
 this run passed and recorded the same figures as r35::
@@ -25,7 +25,7 @@ this run passed and recorded the same figures as r35::
   figures: ... power_mw=15.538 period_ns=1.176 setup_slack_ns=0.14047 hold_slack_ns=0.006069 ...
 
 The run was ended as the top's sign-off began, since that run would have failed on the pending rows
-that r39 had just shown to pass; the release run (r41) repeats it in full.
+that r39 had just shown to pass; the release run (r42) repeats it in full.
 
 Hand-off views
 --------------

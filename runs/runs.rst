@@ -224,3 +224,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - --
      - not run
      - 56,116 cells; 84.0 mW
+   * - r42
+     - both levels, release run from a clean checkout of 18a0ccf
+     - GDS, SIGNOFF PASS at both levels under the release bars; own checks pass
+     - +140.5 (partition), +100.0 (top), func, SS
+     - 0
+     - +6.1 (partition), +12.8 (top), FF, both modes
+     - 0 (die and corner)
+     - 0 judged (deck on sampled windows; rules that stock blocks break not judged); LVS 0 opens, 0 shorts
+     - die 16,615 and 173,765 um2; 19,592 and 56,116 cells; IR 0.286% and 1.610%
