@@ -194,13 +194,16 @@ handoff: views-partition views-top
 	$(MAKE) check-notch check-notch-cases check-views check-views-cases
 
 # Picture of the top from its merged GDS, for the README
-# M3 shows the cells' wiring and M7 the buses over the partitions; the lower metals and the supply mesh
-# would cover every pixel at this scale.
+# The picture draws the outline, the partitions, the SRAMs and the area of the standard cells, and no
+# metal, because the supply mesh would cover every pixel at this scale. PICTURE_LAYOUT can name another
+# build's final top.
+PICTURE_LAYOUT ?= $(TOP)/final/lfe_top
 .PHONY: picture-top
-picture-top: $(BUILD)/lfe_top/final/lfe_top.gds
+picture-top: $(PICTURE_LAYOUT).gds
 	@mkdir -p $(BUILD)/pictures
-	python3 scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-	  --out $(BUILD)/pictures/lfe_top.png --width 400
+	python3 scripts/gds_picture.py --gds $(PICTURE_LAYOUT).gds --def $(PICTURE_LAYOUT).def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  --out $(BUILD)/pictures/lfe_top.png --width 800
 
 # Rebuild both levels to GDS, judge each with the sign-off command, then write and read back the hand-off
 # views and run the own checks
