@@ -232,3 +232,33 @@ the top's M7 straps with each partition copy's M6 pins and prints the partition'
 whose pins lie farthest from a crossing, each rail apart. Each fails on a DEF that it cannot read, a
 layer or net without straps, or an array that keeps fewer than two bumps of a rail.
 
+
+Testbench cases for the key path
+--------------------------------
+
+The sign-off command runs the testbench, and its mutants check counts a mutant as caught when a run
+fails. Two cases exist because mutants of the top's "all" draw survived every run up to release 1.0
+(numbers 9 and 26). Both survived only from the start of registers that the check uses, and were caught
+from a start of zeros, so the cases below do not depend on the start.
+
+The control run ends its key selection cases on a parity directory. Every entry whose index has an even
+number of ones is mapped to a group whose row holds a prefix of length 0, and every other entry is
+unmapped. Over 32 settings of ``DIR_SELECT`` and ``ROW_SELECT``, each index bit and row bit takes every
+key bit position, and each lane sends indexes of both parities and their complements. An index bit that
+is inverted or stuck on any lane turns a hit into a miss or a miss into a hit. Before, the control run
+put each index bit at key bit 28 in one turn only, with four lane 0 keys whose flipped entries mostly
+missed too (mutant 9).
+
+The ordering run sends a key and then its complement through every bank, each in a burst of its own
+from empty queues, against rows that hold the key at length 32 and a catch-all entry. Each burst leaves
+keys waiting in all 16 places of the partition's dispatch queue and all 24 places of the bank queue, so a
+key bit lost in any place returns the catch-all record. Three keys of an unmapped entry ahead of each
+burst shift the reorder slots against the queue places, so every place also carries both values of each
+reorder slot bit. Before, the complement followed the key in one burst and reached only two of the four
+columns of the dispatch queue, and which two depended on earlier traffic (mutant 26, key bit 0 in
+column 2, row 3 of partition 2's queue).
+
+Each case was seen to fail once on the RTL with its mutation applied by hand (the control run at
+``[54103] ERROR key cea3dd1a tag 24 ... lane 0 is hit 0``, the ordering run at ``[21571] ERROR key
+aaba3cc3 tag b8 ... expected hit 1 data b26dbfefb79bf9c7``), and the earlier testbench passed on the same
+mutated RTL from the check's start. The mutants check's own result is in run r43.
