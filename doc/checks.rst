@@ -262,3 +262,8 @@ Each case was seen to fail once on the RTL with its mutation applied by hand (th
 ``[54103] ERROR key cea3dd1a tag 24 ... lane 0 is hit 0``, the ordering run at ``[21571] ERROR key
 aaba3cc3 tag b8 ... expected hit 1 data b26dbfefb79bf9c7``), and the earlier testbench passed on the same
 mutated RTL from the check's start. The mutants check's own result is in run r43.
+
+A run's random traffic is not the same from every start of the registers: the ordering run sent 12,832
+keys from a start of zeros and 12,842 from the check's start, so a mutant can be caught from one start
+and missed from another. Which start-dependent value steers the traffic was not traced. The two cases
+above were written to catch their mutants from either start.

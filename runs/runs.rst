@@ -233,3 +233,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0 (die and corner)
      - 0 judged (deck on sampled windows; rules that stock blocks break not judged); LVS 0 opens, 0 shorts
      - die 16,615 and 173,765 um2; 19,592 and 56,116 cells; IR 0.286% and 1.610%
+   * - r43
+     - both levels, release 1.0.1 run on b2d0e01, layouts of r42
+     - GDS, SIGNOFF PASS at both levels under the release bars; own checks pass
+     - +140.5 (partition), +100.0 (top), func, SS
+     - 0
+     - +6.1 (partition), +12.8 (top), FF, both modes
+     - 0 (die and corner)
+     - 0 judged (deck on sampled windows; rules that stock blocks break not judged); LVS 0 opens, 0 shorts
+     - as r42; mutants 30 of 30 and 20 of 20 at both levels
