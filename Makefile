@@ -50,9 +50,10 @@ $(PARTITION)/11_detail_route.stamp: $(PARTITION)/10_global_route.odb
 
 # Partition fill and final database, DEF and netlist
 PARTITION_FINAL := $(PARTITION)/final/lfe_partition
-final-partition: $(PARTITION)/12_fill.odb
+final-partition: $(PARTITION)/13_hold_eco.odb
 $(PARTITION)/12_fill.stamp: $(PARTITION)/11_detail_route.odb
-$(PARTITION_FINAL).odb $(PARTITION_FINAL).def $(PARTITION_FINAL).v: $(PARTITION)/12_fill.odb ;
+$(PARTITION)/13_hold_eco.stamp: $(PARTITION)/12_fill.odb flow/hold_eco.tcl flow/signoff_corner.tcl
+$(PARTITION_FINAL).odb $(PARTITION_FINAL).def $(PARTITION_FINAL).v: $(PARTITION)/13_hold_eco.odb ;
 
 # Partition GDS, with the kit's cells
 gds-partition: $(PARTITION_FINAL).gds
@@ -76,7 +77,8 @@ $(PARTITION_FINAL).gds: $(PARTITION)/final/gds.done ;
 # Partition views for the top: the abstract and a timing view for each corner
 # The placed views come from detailed placement with ideal clocks, so that the top can start while the
 # partition is routed. The final views come from the filled database with the tree's latency, and the
-# hand-off adds the GDS, the netlist, a SPEF for each corner and the constraints of each mode.
+# hand-off adds the GDS, the netlist, a SPEF for each corner, the constraints of each mode and the scan chains
+# in their order.
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 lfe_partition_MODE_VIEWS := $(VIEW_MODES)
@@ -87,6 +89,7 @@ $(PARTITION)/views_placed.stamp: $(PARTITION)/8_detail_place.odb $(lfe_partition
 $(PARTITION_PLACED_VIEWS): $(PARTITION)/views_placed/views.done ;
 
 PARTITION_VIEWS := $(PARTITION)/views/lfe_partition.lef $(PARTITION)/views/lfe_partition.v \
+  $(PARTITION)/views/lfe_partition_scan_chains.txt \
   $(foreach mode,$(VIEW_MODES),$(PARTITION)/views/lfe_partition_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/views/lfe_partition_$(corner).lib \
     $(PARTITION)/views/lfe_partition_$(corner).spef)

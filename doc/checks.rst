@@ -26,6 +26,8 @@ Views read back         ``check-views``                 two made by the target  
 Bump sources            ``bump-sources-top``            ``bump_sources_*.case``      bump_sources.py
 Bump origin sweep       ``bump-sweep-top``              ``bump_sweep_*.case``        bump_sweep.py
 Partition IR sources    ``ir-sources-partition``        ``ir_sources_*.case``        ir_sources.py
+Hold repair census      ``hold-census-top``,            a missing SPEF, made by      hold_census.tcl and
+                        ``hold-census-partition``       the target                   hold_census.py
 ======================  ==============================  ===========================  =====================
 
 The cases' target is the check's name followed by ``-cases`` (``make check-slvt-cases``), and for the
@@ -232,6 +234,19 @@ the top's M7 straps with each partition copy's M6 pins and prints the partition'
 whose pins lie farthest from a crossing, each rail apart. Each fails on a DEF that it cannot read, a
 layer or net without straps, or an array that keeps fewer than two bumps of a rail.
 
+Hold repair census
+------------------
+
+``make hold-census-partition hold-census-top`` times each level at FF, one session a mode, on a sign-off
+run's own database and extraction (``HOLD_CENSUS_RUN``, by default build/signoff) with the kit's libraries
+and, at the top, the partition's fast view. It finds every scan link, from a scan flop's QN to the next
+SI through buffers and repair cells, and gives its leaf buffers, clock arrivals, clock to QN, SI
+requirement, present slack and slack without the repair cells, estimated by formula and in a scratch copy
+without them. It follows every hold repair cell to the pins where its tree ends and sorts the cells by
+class (scan links, input and output ports, partition pins, SRAM inputs, flop to flop, shared), and it
+fails unless they add up to ``HOLD_CENSUS_CELLS_lfe_top`` and ``HOLD_CENSUS_CELLS_lfe_partition``. It
+judges no slack: the figures go to build/checks/hold_census/, and runs r44 and r46 hold them.
+``make hold-census-cases`` gives it a SPEF that does not exist, which it must refuse.
 
 Testbench cases for the key path
 --------------------------------

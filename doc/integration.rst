@@ -239,13 +239,21 @@ Chains      Clock         Path from ``scan_in[k]`` to ``scan_out[k]``
 16          ``mgmt_clk``  the ``mgmt_clk`` flops of the top
 ==========  ============  ===============================================================================
 
-The top's ``core_clk`` flops are cut into equal parts, one for each of chains 0 to 15, in bands from
-south to north. A scan flip-flop of the kit has an inverting output, so a chain may invert. The reset
-synchronizers' flops and each partition's ``scan_en`` register lie on no chain. The scan shift
-simulation passed through all 17 chains of the final netlists (run r36): chains 0 to 15 hold 2,057 to
-2,059 flops each, the partitions' 1,364 or 1,365 flops included, and chain 16 holds the 125
-``mgmt_clk`` flops. A chain may invert, and the simulation's log gives each chain's inversion. The
-layout's scan report lists every chain's flops in order.
+Each level stitches its chains twice. After global placement they run by place, and once the clock tree
+is built they are stitched again in the tree's order: the flops of each clock are taken in a walk down its
+tree, the later branches of each buffer first and the flops on its own net last, and the walk is cut into
+the chains' lengths. Consecutive flops therefore share a leaf buffer or a low branch of the tree, and a
+link mostly runs from a later clock to an earlier one, so that its hold needs few repair cells (runs r44
+and r46). Chains keep their count, lengths and ports. The reset synchronizers' flops and each
+partition's ``scan_en`` register lie on no chain.
+
+Chains 0 to 15 hold 2,057 to 2,059 flops each, the partitions' 1,364 or 1,365 flops included, and chain
+16 holds the 125 ``mgmt_clk`` flops. A scan flip-flop of the kit has an inverting output, and repair may
+put inverter pairs into a link, so a chain may invert. The hand-off gives each chain's flops in order,
+traced from the final netlist: ``lfe_partition_scan_chains.txt`` for the partition's four chains and
+``lfe_top_scan_chains.txt`` for the top's part of each of the 17 chains, each with its entry and its
+inversion by flop count. The scan shift simulation passed through all 17 chains of the final netlists
+in their new order (run r46), and its log gives each chain's inversion with the inverters counted.
 
 Power
 -----

@@ -421,7 +421,7 @@ along its chain on each rising edge of its clock, the partitions' flip-flops one
 Chain ``k`` for ``k`` from 0 to 15 runs from ``scan_in[k]`` through chain ``k mod 4`` of partition
 ``k / 4`` and then through part of the top's ``core_clk`` flip-flops to ``scan_out[k]``. Chain 16 holds
 the ``mgmt_clk`` flip-flops. Because a scan flip-flop of the kit has an inverting output, a chain may
-invert. The lengths, order and inversion of the chains are given by the layout's scan report.
+invert. The lengths, order and inversion of the chains are given by the scan chain files of the hand-off.
 
 Each partition registers ``scan_en`` once at its edge, so ``scan_en`` reaches the partitions' flip-flops
 one ``core_clk`` cycle later than the top's. A partition flip-flop shifts at a rising edge of ``core_clk``

@@ -399,6 +399,21 @@ at 200.5, 149.5 and 120.8 ps, with 20.0 ps of skew at sign-off. The sign-off com
 the slow corner, because it adds the driving cell at the clock port. ``mgmt_clk`` has a small tree of
 its own at the left edge.
 
+Hold repair
+-----------
+
+Hold is repaired at both levels in the same way. The scan chains, stitched by place before the tree
+exists, are stitched again once the tree is built, in a walk of the tree that puts flops of one leaf
+together and takes later branches first, so that a link rarely lands on a later clock (runs r44 and r46).
+Hold repair alone may use the kit's RVT hold buffers ``HB1xp67`` to ``HB4xp67``, and it keeps each path's
+setup slack at the level's floor (125 ps in the partition, 90 ps at the top, at the flow's own reading)
+where it can. The clock tree and global route stages repair to 10 ps on estimated wires. After fill, an
+ECO at the slow corner alone (top only) repairs setup to 85 ps, and a hold ECO at the fast corner alone
+repairs hold to 7 ps at each level. Both time one corner in both modes on wires extracted as sign-off
+extracts them, since with both corners loaded and the router's own extraction the flow read the top's
+partition pins up to 21 ps better than sign-off (run r45). The margins are the release bars, +5 ps of
+hold and 20 ps under release 1.0's setup, with 2 and 5 ps for the difference and the ECO's own wires.
+
 Power grid and IR drop
 ----------------------
 

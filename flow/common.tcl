@@ -85,6 +85,93 @@ proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap scene $timing_scenes { worst_slack -min -scene $scene }]]
 }
 
+# Repair hold with the kit's hold buffers
+# The dont-use list bars every fractional drive, the hold buffers HB1xp67 to HB4xp67 with them. Hold repair
+# alone may take the RVT ones, which give up to 35 ps at the fast corner in the area of a BUFx4, so that one
+# cell does the work of a chain of BUFx2. They are barred again for every other step.
+# Hold repair keeps setup slack at hold_setup_floor where it can, since a hold buffer takes about twice its
+# fast-corner delay from setup at the slow corner.
+proc repair_hold {margin} {
+  global hold_buffer_cells hold_setup_floor
+  unset_dont_use $hold_buffer_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_floor
+  set_dont_use $hold_buffer_cells
+}
+
+# Legalize, route and fill the edits of an ECO
+# Every cell but the new and resized ones is locked, so only these move, and each net on them loses its
+# wire and takes a new route from the incremental global route, which the caller has opened. The result
+# lists the router's, the antenna and the fill rule violations.
+proc finish_edits {moved stage} {
+  global build_dir filler_cells
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Route the touched nets again
+  set touched {}
+  foreach name [dict keys $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -allow_congestion
+  set violations_report $build_dir/reports/${stage}_route_drc.rpt
+  detailed_route -output_drc $violations_report
+  drt::check_drc -output_file $violations_report
+  set violations [count_markers $violations_report]
+  puts "route: $violations violations after the ECO route"
+  set antennas [check_antennas -report_file $build_dir/reports/${stage}_antenna.rpt]
+  puts "route: $antennas antenna violations"
+
+  # Fill the rows again
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  set fill_report $build_dir/reports/${stage}_fill_drc.rpt
+  drt::check_drc -output_file $fill_report
+  set fill_violations [count_markers $fill_report]
+  puts "fill: $fill_violations rule violations"
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  return [list $violations $antennas $fill_violations]
+}
+
+# Keep a chain's end off a synchronizer flop
+# A chain that ended there would feed the scan output from a synchronizer, which the crossing check
+# refuses. Such a flop moves one place in until another flop ends the chain.
+proc clear_chain_end {order chain} {
+  global scan_first_stage_patterns
+  set end [expr {[llength $order] - 1}]
+  while {$end > 0 && [matches_any [[lindex $order $end] getName] $scan_first_stage_patterns]} {
+    set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
+    incr end -1
+  }
+  if {[matches_any [[lindex $order end] getName] $scan_first_stage_patterns]} {
+    error "scan: chain $chain holds only synchronizer flops"
+  }
+  return $order
+}
+
 # Write the final database, DEF and netlist
 # They are written last, so that the final folder holds either the last good stage or none.
 proc write_final {} {
@@ -435,4 +522,302 @@ proc sram_latency_lines {srams} {
     lappend lines [format "clock tree: %s, latency %.1f ps slow, %.1f ps fast" [$sram getName] $slow $fast]
   }
   return $lines
+}
+
+# Scan chains in clock tree order
+# Chains are stitched by place after global placement, before the clock tree exists, so a link often joins
+# two flops on distant branches of the tree. Hold at the capture flop then pays for the late branch and for
+# the derates on every buffer that the two branches do not share, and hold repair strings buffers into the
+# link. Once the tree is built the chains are stitched again in the tree's own order: a walk down the tree
+# that takes each buffer's later branches first and the flops on its own net last, so that consecutive
+# flops share a leaf or the deepest possible branch, and a link goes from a later clock to an earlier one.
+# The walk of each clock is cut into the same chain lengths as before, and the chains keep their ports.
+
+# Find the scan flop or chain end that a net feeds, through buffers and inverters
+# A scan link may pass cells that repair put into it. The result is the SI pin's flop, or the chain's end:
+# its output buffer, or its scan_out port where repair took that buffer out. It is an error if the net
+# reaches none of these or more than one.
+proc scan_link_target {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found $inst
+      } elseif {[string match scan_out_buffer_* [$inst getName]]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan order: [llength $found] scan inputs behind one link"
+  }
+  return [lindex $found 0]
+}
+
+# Follow a chain from its entry net to its output buffer
+proc trace_scan_chain {net} {
+  set flops {}
+  while 1 {
+    set inst [scan_link_target $net]
+    if {[string match scan_out* [$inst getName]]} {
+      return [list $flops $inst]
+    }
+    if {[llength $flops] > 100000} {
+      error "scan order: a chain from [$net getName] does not end"
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      error "scan order: [$inst getName] drives no chain"
+    }
+  }
+}
+
+# Walk a clock tree from a net
+# The result is the scan flops below the net in walk order, with the sum and count of their early clock
+# arrivals at the fast corner and the walk's first and last places. The walk takes the branches below each
+# buffer first and its own flops last, since these are clocked earliest. Among branches, and then among
+# flops, it starts at the latest and goes on to the nearest, where each ps that the next is clocked later
+# counts as scan_order_um_per_ps um of wire.
+proc clock_tree_walk {net arrivals} {
+  global scan_order_um_per_ps
+  set branches {}
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "CLK"} {
+      set box [$inst getBBox]
+      set place [list [to_microns [$box xCenter]] [to_microns [$box yCenter]]]
+      set arrival [dict get $arrivals [$inst getName]]
+      lappend own [list [list $inst] $arrival $place $place $arrival 1]
+      continue
+    } elseif {[string match BUF* $master] && $pin eq "A"} {
+      set out [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$out ne "NULL"} {
+      lassign [clock_tree_walk $out $arrivals] flops sum count first last
+      if {$count} {
+        lappend branches [list $flops [expr {$sum / $count}] $first $last $sum $count]
+      }
+    }
+  }
+  set order {}
+  set sum 0.0
+  set count 0
+  set first {}
+  set here {}
+  set arrival 0.0
+  foreach items [list $branches $own] {
+    while {[llength $items]} {
+      set best 0
+      set best_cost 1e18
+      set index 0
+      foreach item $items {
+        if {$here eq {}} {
+          set cost [expr {-[lindex $item 1]}]
+        } else {
+          lassign [lindex $item 2] x y
+          set cost [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]) +
+            $scan_order_um_per_ps * max(0.0, [lindex $item 1] - $arrival)}]
+        }
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $index
+        }
+        incr index
+      }
+      lassign [lindex $items $best] flops item_arrival item_first item_last item_sum item_count
+      set items [lreplace $items $best $best]
+      lappend order {*}$flops
+      set sum [expr {$sum + $item_sum}]
+      incr count $item_count
+      if {$first eq {}} {
+        set first $item_first
+      }
+      set here $item_last
+      set arrival $item_arrival
+    }
+  }
+  return [list $order $sum $count $first $here]
+}
+
+# Restitch the chains in clock tree order
+# entries gives each chain's entry net in chain order, and groups each clock's root net with the chains
+# that its flops fill, as {net first count}. The session must hold the built tree with its parasitics
+# estimated and a scene named fast. The report lists each chain as the scan stitch stage does, with the
+# label of its entry and the word for its flops.
+proc order_scan_chains {entries groups labels noun report_file} {
+  set block [ord::get_db_block]
+
+  # Read the chains as stitched
+  set old {}
+  set ends {}
+  set lengths {}
+  set firsts {}
+  foreach net $entries {
+    lassign [trace_scan_chain $net] flops end
+    lappend old {*}$flops
+    lappend ends $end
+    lappend lengths [llength $flops]
+    lappend firsts [lindex $flops 0]
+  }
+  set all 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr all
+    }
+  }
+  if {$all != [llength $old]} {
+    error "scan order: [llength $old] flops on the chains of $all scan flops"
+  }
+
+  # Take the early clock arrivals at the fast corner
+  set_scene fast
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set name [get_full_name [get_property $pin instance]]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+      dict set arrivals [$inst getName] [get_property $pin arrival_min_rise]
+    }
+  }
+
+  # Cut each clock's walk into its chains
+  set chains [lrepeat [llength $entries] {}]
+  set placed 0
+  foreach group $groups {
+    lassign $group root first count
+    set walk [lindex [clock_tree_walk $root $arrivals] 0]
+    set start 0
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+      set length [lindex $lengths $chain]
+      set order [lrange $walk $start [expr {$start + $length - 1}]]
+      incr start $length
+      lset chains $chain [clear_chain_end $order $chain]
+    }
+    if {$start != [llength $walk]} {
+      error "scan order: the walk from [$root getName] holds [llength $walk] flops, its chains $start"
+    }
+    incr placed $start
+  }
+  if {$placed != $all} {
+    error "scan order: the clock walks hold $placed flops of $all"
+  }
+
+  # Take the old links apart
+  # The first flop's SI net stays as the chain's entry. Cells that repair put into the old links drive
+  # nothing once these are cut, and go with their nets.
+  set sources {}
+  foreach first $firsts {
+    lappend sources [[$first findITerm SI] getNet]
+  }
+  set cut {}
+  foreach inst $old {
+    set si [$inst findITerm SI]
+    dict set cut [[$si getNet] getName] 1
+    $si disconnect
+  }
+  foreach end $ends {
+    set a [expr {[string match scan_out_buffer_* [$end getName]] ? [$end findITerm A] : $end}]
+    dict set cut [[$a getNet] getName] 1
+    $a disconnect
+  }
+
+  # Stitch the new links
+  set report [open $report_file w]
+  foreach order $chains source $sources end $ends label $labels chain [lsearch -all $entries *] {
+    foreach inst $order {
+      [$inst findITerm SI] connect $source
+      set source [pin_net $inst QN "scan_chain_${chain}_[$inst getId]"]
+    }
+    if {[string match scan_out_buffer_* [$end getName]]} {
+      [$end findITerm A] connect $source
+      set box [[lindex $order end] getBBox]
+      $end setLocation [$box xMax] [$box yMin]
+    } else {
+      $end connect $source
+    }
+    set length [llength $order]
+    puts $report "chain $chain: $label to scan_out\[$chain\], $length $noun,\
+      [expr {$length % 2 ? {inverting} : {not inverting}}]"
+    foreach inst $order {
+      puts $report "  [$inst getName]"
+    }
+  }
+  close $report
+
+  # Remove what the old links left
+  set removed 0
+  foreach name [dict keys $cut] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+      continue
+    }
+    if {$driver ne "" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      remove_dead_gate $driver
+      incr removed
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan order: [llength $chains] chains stitched again in clock tree order, $removed link cells removed"
+}
+
+# Write the chains as the netlist holds them
+proc write_scan_chains {entries labels noun report_file} {
+  set report [open $report_file w]
+  set chain 0
+  foreach net $entries label $labels {
+    set flops [lindex [trace_scan_chain $net] 0]
+    set length [llength $flops]
+    puts $report "chain $chain: $label to scan_out\[$chain\], $length $noun,\
+      [expr {$length % 2 ? {inverting} : {not inverting}}]"
+    foreach inst $flops {
+      puts $report "  [$inst getName]"
+    }
+    incr chain
+  }
+  close $report
 }

@@ -153,3 +153,64 @@ check-views-cases:
 
 check-bus-routes-cases:
 	$(call check_cases,bus_routes,$(CHECK_BUS_ROUTES))
+
+# Hold repair census
+# Each level is timed at one corner in each mode on the sign-off run's own database and extraction, with
+# the constraints of that mode and the kit's libraries of that corner. Name another build with BUILD, or
+# each input on its own.
+HOLD_CENSUS_RUN ?= $(BUILD)/signoff
+HOLD_CENSUS_CORNER ?= FF
+HOLD_CENSUS_MODES ?= shift func
+HOLD_CENSUS_PARTITION_VIEWS ?= $(BUILD)/lfe_partition/views
+HOLD_CENSUS_DIR ?= $(CHECKS_DIR)/hold_census
+HOLD_CENSUS_SCRATCH ?= 1
+HOLD_CENSUS_ODB ?= $(HOLD_CENSUS_RUN)/$(1)/layout/final.odb
+HOLD_CENSUS_SPEF ?= $(HOLD_CENSUS_RUN)/$(1)/parasitics/$(HOLD_CENSUS_CORNER).spef
+# The census must find the level's hold repair cells as the cell count gives them, on the layouts of run r46.
+HOLD_CENSUS_CELLS_lfe_top ?= 490
+HOLD_CENSUS_CELLS_lfe_partition ?= 531
+CENSUS_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# $(call census_libs,LEVEL) lists the kit's libraries of the corner, as sign-off orders them
+census_libs = $(foreach vt,RVT LVT SLVT,$(CENSUS_NLDM)/asap7sc7p5t_AO_$(vt)_$(HOLD_CENSUS_CORNER)_nldm_211120.lib.gz \
+  $(CENSUS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(HOLD_CENSUS_CORNER)_nldm_220122.lib.gz \
+  $(CENSUS_NLDM)/asap7sc7p5t_OA_$(vt)_$(HOLD_CENSUS_CORNER)_nldm_211120.lib.gz \
+  $(CENSUS_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(HOLD_CENSUS_CORNER)_nldm_220123.lib \
+  $(CENSUS_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(HOLD_CENSUS_CORNER)_nldm_211120.lib.gz)
+CENSUS_VIEW_lfe_top := $(if $(filter SS,$(HOLD_CENSUS_CORNER)),slow,$(if $(filter TT,$(HOLD_CENSUS_CORNER)),typical,fast))
+CENSUS_LIBS_lfe_top = $(call census_libs,lfe_top) $(HOLD_CENSUS_PARTITION_VIEWS)/lfe_partition_$(CENSUS_VIEW_lfe_top).lib \
+  $(CENSUS_NLDM)/fakeram_256x128.lib $(CENSUS_NLDM)/fakeram_256x64.lib
+CENSUS_LIBS_lfe_partition = $(call census_libs,lfe_partition) $(CENSUS_NLDM)/fakeram_256x128.lib
+CENSUS_SDC_lfe_top = constraints/lfe_top_$(1).sdc constraints/lfe_top.sdc
+CENSUS_SDC_lfe_partition = constraints/lfe_partition.sdc
+
+# $(call hold_census,LEVEL,MODE,OUT) runs the census of one level and mode
+hold_census = CENSUS_LEVEL=$(1) CENSUS_MODE=$(2) CENSUS_CORNER=$(HOLD_CENSUS_CORNER) \
+  CENSUS_LIBS="$(CENSUS_LIBS_$(1))" CENSUS_ODB=$(call HOLD_CENSUS_ODB,$(1)) CENSUS_SPEF=$(call HOLD_CENSUS_SPEF,$(1)) \
+  CENSUS_SDC="$(call CENSUS_SDC_$(1),$(2))" CENSUS_SDC_ROOT=$(CURDIR) CENSUS_OUT=$(3) \
+  CENSUS_SCRATCH=$(HOLD_CENSUS_SCRATCH) CENSUS_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/hold_census.tcl
+
+.PHONY: hold-census-top hold-census-partition hold-census-cases
+hold-census-top hold-census-partition: hold-census-%:
+	@mkdir -p $(HOLD_CENSUS_DIR)
+	@for mode in $(HOLD_CENSUS_MODES); do \
+	  out=$(HOLD_CENSUS_DIR)/lfe_$*_$$mode; \
+	  echo "hold census: lfe_$* in $$mode mode at $(HOLD_CENSUS_CORNER), to $$out"; \
+	  $(call hold_census,lfe_$*,$$mode,$$out) > $$out.log 2>&1 \
+	    || { grep -v "STA-1212" $$out.log | tail -n 20; echo "MISS hold census: lfe_$* $$mode did not run"; exit 1; }; \
+	  grep "^census: " $$out.log; \
+	  python3 scripts/hold_census.py --census $$out --level lfe_$* --mode $$mode \
+	    --expect-cells $(HOLD_CENSUS_CELLS_lfe_$*) || exit 1; \
+	done
+
+# Run the census on a missing SPEF, which it must refuse
+hold-census-cases:
+	@mkdir -p $(HOLD_CENSUS_DIR)/cases
+	@if $(MAKE) --no-print-directory hold-census-partition HOLD_CENSUS_MODES=shift \
+	  HOLD_CENSUS_SPEF=$(HOLD_CENSUS_DIR)/cases/missing.spef HOLD_CENSUS_DIR=$(HOLD_CENSUS_DIR)/cases \
+	  > $(HOLD_CENSUS_DIR)/cases/missing_spef.log 2>&1; then \
+	  echo "case missing SPEF: the census passed a bad input"; exit 1; fi
+	@grep -q "CENSUS_SPEF names .*missing.spef, which cannot be read" $(HOLD_CENSUS_DIR)/cases/missing_spef.log \
+	  || { cat $(HOLD_CENSUS_DIR)/cases/missing_spef.log; echo "case missing SPEF: no such line"; exit 1; }
+	@echo "case missing SPEF: the census failed as it must"; grep "census: CENSUS_SPEF\|^MISS" $(HOLD_CENSUS_DIR)/cases/missing_spef.log

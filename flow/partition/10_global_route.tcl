@@ -26,7 +26,7 @@ puts [format "route: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1
   [worst_setup] [total_negative_slack -max] [worst_hold]]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 set overflow [route_globally -end_incremental]
 puts "route: overflow $overflow tracks after repair"

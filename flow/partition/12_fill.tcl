@@ -1,4 +1,4 @@
-# Partition fill and final views
+# Partition fill
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
@@ -45,6 +45,3 @@ check_power_grid -net VSS
 
 save_stage 12_fill
 report_cells 12 {}
-
-# Write the final database, DEF and netlist
-write_final

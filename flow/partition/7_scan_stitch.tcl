@@ -34,19 +34,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend keyed [list $inst $row [expr {$row % 2 ? -$x : $x}]]
   }
   set order [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $item 0 }]
-
-  # Keep synchronizer flops off the chain's end
-  # A chain that ended there would feed the scan output from a first stage, which the crossing check
-  # refuses. Such a flop moves one place in until a plain flop ends the chain.
-  set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [matches_any [[lindex $order $end] getName] $scan_first_stage_patterns]} {
-    set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
-    incr end -1
-  }
-  if {[matches_any [[lindex $order end] getName] $scan_first_stage_patterns]} {
-    error "scan stitch: chain $chain holds only synchronizer flops"
-  }
-  lappend chains $order
+  lappend chains [clear_chain_end $order $chain]
 }
 
 # Stitch the chains

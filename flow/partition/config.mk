@@ -9,7 +9,7 @@ lfe_partition_CLOCKS := core_clk
 # Layout stages in order
 lfe_partition_FLOW := flow/partition
 lfe_partition_STAGES := 1_floorplan 2_pins 3_tapcell 4_power_grid 5_scan_swap 6_global_place 7_scan_stitch \
-  8_detail_place 9_clock_tree 10_global_route 11_detail_route 12_fill
+  8_detail_place 9_clock_tree 10_global_route 11_detail_route 12_fill 13_hold_eco
 lfe_partition_SETTINGS := flow/partition/settings.tcl flow/partition/common.tcl flow/common.tcl $(lfe_partition_SDC)
 
 # Views for the top: the abstract, then a timing view for each corner

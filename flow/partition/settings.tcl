@@ -121,6 +121,15 @@ set place_density 0.62
 set place_padding 1
 set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
+# Scan order after the clock tree
+# Each ps by which the next flop of a chain is clocked later than the last one counts as this much wire.
+set scan_order_um_per_ps 3.0
+
+# Hold buffers
+# Hold repair alone takes the kit's RVT hold buffers, which the dont-use list bars from every other step.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_setup_floor 125
+
 # Hold each net of the scan enable tree to 40 loads
 set max_scan_enable_fanout 40
 
@@ -146,6 +155,12 @@ set sram_clock_buffer BUFx12_ASAP7_75t_L
 # repaired to 10 ps. Setup keeps 10 ps for the routed wires.
 set setup_margin 10
 set hold_margin 10
+
+# Hold ECO
+# The hold ECO times the fast corner on wires extracted as sign-off extracts them, which read the worst
+# hold ends of release 1.0 within 0.4 ps of sign-off. It repairs to the 5 ps that sign-off must show,
+# and 2 ps more for that difference and for the ECO's own new wires.
+set eco_hold_margin 7
 
 # Global route
 # A quarter of each layer's tracks is kept back for the detailed router. Detailed routing starts only from

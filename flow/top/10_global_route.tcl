@@ -187,7 +187,7 @@ global_route -start_incremental
 if {[worst_setup] < 0} {
   repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 if {[file exists $congestion_report]} {
   file rename -force $congestion_report $build_dir/reports/10_congestion_routed.rpt

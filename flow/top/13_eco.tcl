@@ -1,18 +1,18 @@
-# Top ECO on the filled database
+# Top ECO at the slow corner on the filled database
+# The session times the slow corner alone, in both modes, on wires extracted as sign-off extracts them
+# (run r45). Hold is left to the hold ECO that follows at the fast corner.
 
 source [file join [file dirname [info script]] common.tcl]
-set ::clock_tree_built 1
-open_stage_corners 12_fill
+source [file join [file dirname [info script]] .. signoff_corner.tcl]
+open_signoff_corner 12_fill slow
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-$max_routing_layer $layer_adjustment
 
 # Report the limits and slack as found
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/13_before_limits.rpt
 set slew_violations [sta::max_slew_violation_count]
-puts [format "eco: before, setup WNS %.1f ps, hold WNS %.1f ps, %d slew violations" \
-  [worst_setup] [worst_hold] $slew_violations]
+puts [format "eco: before, setup WNS %.1f ps, %d slew violations" [worst_setup] $slew_violations]
 
 # Find a cell's place in microns
 proc location_of {inst} {
@@ -57,7 +57,7 @@ foreach bterm [$block getBTerms] {
   set loads [$net getITerms]
   set buffered 0
   foreach iterm $loads {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set buffered 1
     }
   }
@@ -65,22 +65,18 @@ foreach bterm [$block getBTerms] {
     lappend unbuffered $bterm
   }
 }
-# Judge hold against the ECO's margin
-# The flow's extraction read hold 6.9 ps better than the sign-off command on the key input paths of run
-# r35 (+2.0 ps against -4.9 ps at FF), so hold is repaired wherever it keeps less than the margin.
-set hold_short [expr {[worst_hold] < $eco_hold_margin}]
-set needs [expr {[llength $unbuffered] + $slew_violations + ([worst_setup] < 0) + $hold_short}]
-puts [format "eco: %d unbuffered inputs, %d slew violations, setup %s, hold %s" [llength $unbuffered] \
-  $slew_violations [expr {[worst_setup] < 0 ? "missed" : "met"}] \
-  [expr {$hold_short ? "short of the $eco_hold_margin ps margin" : "met with margin"}]]
+# Judge what needs an edit
+set setup_short [expr {[worst_setup] < $eco_setup_margin}]
+set needs [expr {[llength $unbuffered] + $slew_violations + $setup_short}]
+puts [format "eco: %d unbuffered inputs, %d slew violations, setup %s" [llength $unbuffered] \
+  $slew_violations [expr {$setup_short ? "short of the $eco_setup_margin ps margin" : "met with margin"}]]
 
 # Keep the filled database when nothing needs an edit
 if {!$needs} {
   puts "eco: nothing to edit, the filled database is final"
   report_stage_timing 13
-  report_cells 13 [list setup_wns_ps [worst_setup] hold_wns_ps [worst_hold] violations 0]
+  report_cells 13 [list setup_wns_ps [worst_setup] violations 0]
   save_stage 13_eco
-  write_final
   exit
 }
 
@@ -109,17 +105,13 @@ if {$slew_violations} {
 }
 record_edits "slew or load over its limit" $before
 
-# Repair setup, then hold in both modes
+# Repair setup short of the margin
+# The repair keeps every buffer, since those on ports that need hold are hold repair's.
 set before [cell_masters]
-if {[worst_setup] < 0} {
-  repair_timing -setup -setup_margin 0
+if {$setup_short} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
-record_edits "setup miss" $before
-set before [cell_masters]
-if {$hold_short} {
-  repair_timing -hold -hold_margin $eco_hold_margin
-}
-record_edits "hold short of the margin" $before
+record_edits "setup short of the margin" $before
 
 # Write the list of edits
 set handle [open $build_dir/reports/13_edits.txt w]
@@ -128,78 +120,31 @@ foreach edit $edits {
 }
 close $handle
 
-# Legalize the new and resized cells
-# Every other cell is locked, so only the edits move.
+# Legalize, route and fill the edits
 set moved {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $old_masters $name] || [dict get $old_masters $name] ne [[$inst getMaster] getName]} {
     dict set moved $name 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: [dict size $moved] new or resized cells legalized"
 foreach edit $edits {
   puts "eco: [lindex $edit 0] [lindex $edit 1] ([lindex $edit 2]), [lindex $edit 3], at [location_of [$block findInst [lindex $edit 0]]]"
 }
-
-# Reroute the touched nets
-# Each net on a new or resized cell loses its wire and takes a new route from the incremental global route.
-set touched {}
-foreach name [dict keys $moved] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -allow_congestion
-set violations_report $build_dir/reports/13_route_drc.rpt
-detailed_route -output_drc $violations_report
-drt::check_drc -output_file $violations_report
-set violations [count_markers $violations_report]
-puts "route: $violations violations after the ECO route"
-set antennas [check_antennas -report_file $build_dir/reports/13_antenna.rpt]
-puts "route: $antennas antenna violations"
-
-# Fill the rows again
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-set fill_report $build_dir/reports/13_fill_drc.rpt
-drt::check_drc -output_file $fill_report
-set fill_violations [count_markers $fill_report]
-puts "fill: $fill_violations rule violations"
-check_power_grid -net VDD
-check_power_grid -net VSS
+lassign [finish_edits $moved 13] violations antennas fill_violations
 
 # Report timing and limits on the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set folder $build_dir/signoff_corner
+write_def $folder/13_eco_routed.def
+extract_signoff_parasitics $folder/13_eco_routed.def $folder/13_eco_routed.spef
+read_spef $folder/13_eco_routed.spef
 report_stage_timing 13
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/13_after_limits.rpt
 set slew_violations [sta::max_slew_violation_count]
 puts "eco: after, $slew_violations slew violations"
-report_cells 13 [list setup_wns_ps [worst_setup] hold_wns_ps [worst_hold] violations $violations]
+report_cells 13 [list setup_wns_ps [worst_setup] violations $violations]
 if {$violations > 0 || $antennas > 0 || $fill_violations > 0 || $slew_violations > 0} {
   error "eco: $violations route, $antennas antenna, $fill_violations fill and $slew_violations slew violations left"
 }
 
 save_stage 13_eco
-
-# Write the final database, DEF and netlist
-write_final

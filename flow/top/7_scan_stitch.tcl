@@ -65,22 +65,6 @@ proc band_order {flops} {
   return [lmap item [lsort -integer -index 1 [lsort -real -index 2 $keyed]] { lindex $item 0 }]
 }
 
-# Keep synchronizer flops off a chain's end
-# A chain that ended there would feed the scan output from a synchronizer, which the crossing check
-# refuses. Such a flop moves one place in until another flop ends the chain.
-proc clear_end {order chain} {
-  global scan_first_stage_patterns
-  set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [matches_any [[lindex $order $end] getName] $scan_first_stage_patterns]} {
-    set order [lreplace $order $end-1 $end [lindex $order $end] [lindex $order $end-1]]
-    incr end -1
-  }
-  if {[matches_any [[lindex $order end] getName] $scan_first_stage_patterns]} {
-    error "scan stitch: chain $chain holds only synchronizer flops"
-  }
-  return $order
-}
-
 # Collect the scan flops by clock, with their places
 set core_flops {}
 set mgmt_flops {}
@@ -110,9 +94,9 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  lappend chains [clear_end [band_order [lrange $by_y $first $last]] $chain]
+  lappend chains [clear_chain_end [band_order [lrange $by_y $first $last]] $chain]
 }
-lappend chains [clear_end [band_order $mgmt_flops] $core_chains]
+lappend chains [clear_chain_end [band_order $mgmt_flops] $core_chains]
 
 # Find where each chain enters the top
 # Chain k leaves partition k / 4 on its chain k mod 4, whose input the netlist already takes from scan_in[k].

@@ -39,12 +39,20 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Stitch the chains again in the tree's order
+# Chains 0 to 15 hold the core_clk flops, and chain 16 the mgmt_clk flops.
+lassign [scan_chain_entries] entries labels noun
+set groups [list [list $clock_net 0 $core_chains] [list [[$block findBTerm mgmt_clk] getNet] $core_chains 1]]
+order_scan_chains $entries $groups $labels $noun $build_dir/reports/9_scan_chains.txt
+detailed_placement
+estimate_parasitics -placement
 puts [format "clock tree: before repair, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
   [worst_setup] [total_negative_slack -max] [worst_hold]]
 
 # Repair setup, then hold
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize
 detailed_placement

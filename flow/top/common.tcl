@@ -23,3 +23,22 @@ proc find_outline {} {
     [to_microns [$die xMax]] [to_microns [$die yMax]]]
   return $outline
 }
+
+# Find each scan chain's entry net, with the label of its entry, in chain order
+# Chains 0 to 15 enter from the partitions' chains, and chain 16 from its port.
+proc scan_chain_entries {} {
+  global partition_master partition_chains core_chains
+  set block [ord::get_db_block]
+  set entries {}
+  set labels {}
+  set partitions [instances_of $partition_master]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set partition [lindex $partitions [expr {$chain / $partition_chains}]]
+    set pin "scan_out\[[expr {$chain % $partition_chains}]\]"
+    lappend entries [[$partition findITerm $pin] getNet]
+    lappend labels "[$partition getName] $pin"
+  }
+  lappend entries [[$block findBTerm "scan_in\[$core_chains\]"] getNet]
+  lappend labels "scan_in\[$core_chains\]"
+  return [list $entries $labels "top flops"]
+}

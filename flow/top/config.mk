@@ -16,7 +16,7 @@ lfe_top_CLOCKS := core_clk mgmt_clk
 # Layout stages in order
 lfe_top_FLOW := flow/top
 lfe_top_STAGES := 1_floorplan 2_pins 3_tapcell 4_power_grid 5_scan_swap 6_global_place 7_scan_stitch \
-  8_detail_place 9_clock_tree 10_global_route 11_detail_route 12_fill 13_eco
+  8_detail_place 9_clock_tree 10_global_route 11_detail_route 12_fill 13_eco 14_hold_eco
 lfe_top_SETTINGS := flow/top/settings.tcl flow/top/common.tcl flow/common.tcl $(lfe_top_SDC)
 
 # GDS from the final DEF

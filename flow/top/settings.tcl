@@ -156,6 +156,15 @@ set scan_column_width 10.8
 set place_density 0.62
 set dont_use_cells {DFFHQx4_* DFFLQx4_* SDF* ICG* *x1p*_ASAP7_* *xp*_ASAP7_*}
 
+# Scan order after the clock tree
+# Each ps by which the next flop of a chain is clocked later than the last one counts as this much wire.
+set scan_order_um_per_ps 3.0
+
+# Hold buffers
+# Hold repair alone takes the kit's RVT hold buffers, which the dont-use list bars from every other step.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_setup_floor 90
+
 # Key pin buffers stand in columns this far inside the corner tile's top right corner, one a row
 set key_buffer_inset 3.0
 set key_buffer_columns 4
@@ -210,8 +219,17 @@ set setup_margin 10
 set hold_margin 10
 
 # ECO on the filled database
+# The ECO times the slow corner on wires extracted as sign-off extracts them (run r45), and repairs setup
+# to 85 ps: the 80 ps that sign-off must show, 20 ps under release 1.0's +100.0 ps, and 5 ps for the
+# ECO's own new wires and the hold buffers still to come.
 set eco_input_buffer BUFx2_ASAP7_75t_R
-set eco_hold_margin 10
+set eco_setup_margin 85
+
+# Hold ECO
+# The hold ECO times the fast corner on wires extracted as sign-off extracts them, which read the worst
+# hold ends of release 1.0 within 0.4 ps of sign-off. It repairs to the 5 ps that sign-off must show,
+# and 2 ps more for that difference and for the ECO's own new wires.
+set eco_hold_margin 7
 
 # Global route
 # The inside corner is the crossing of the channel along the notch with the channel above P2, from the

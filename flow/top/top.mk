@@ -40,10 +40,11 @@ $(TOP)/10_global_route.stamp: $(TOP)/9_clock_tree.odb
 $(TOP)/11_detail_route.stamp: $(TOP)/10_global_route.odb
 $(TOP)/12_fill.stamp: $(TOP)/11_detail_route.odb
 
-# Top ECO on the filled database, which writes the final database, DEF and netlist
-final-top: $(TOP)/13_eco.odb
+# Top ECO on the filled database, then the hold ECO, which writes the final database, DEF and netlist
+final-top: $(TOP)/14_hold_eco.odb
 $(TOP)/13_eco.stamp: $(TOP)/12_fill.odb
-$(TOP)/final/lfe_top.odb $(TOP)/final/lfe_top.def $(TOP)/final/lfe_top.v: $(TOP)/13_eco.odb ;
+$(TOP)/14_hold_eco.stamp: $(TOP)/13_eco.odb flow/hold_eco.tcl flow/signoff_corner.tcl
+$(TOP)/final/lfe_top.odb $(TOP)/final/lfe_top.def $(TOP)/final/lfe_top.v: $(TOP)/14_hold_eco.odb ;
 
 # Top GDS, with the kit's cells and the partition's layout
 gds-top: $(TOP)/final/lfe_top.gds
@@ -56,7 +57,7 @@ $(TOP)/final/lfe_top.gds: $(TOP)/final/gds.done ;
 # stands here, not in config.mk, because config.mk is an input of the GDS stamp.
 lfe_top_VIEWS := abstract slow typical fast
 lfe_top_MODE_VIEWS := $(VIEW_MODES)
-TOP_HANDOFF_VIEWS := $(TOP)/views/lfe_top.lef $(TOP)/views/lfe_top.v \
+TOP_HANDOFF_VIEWS := $(TOP)/views/lfe_top.lef $(TOP)/views/lfe_top.v $(TOP)/views/lfe_top_scan_chains.txt \
   $(foreach mode,$(VIEW_MODES),$(TOP)/views/lfe_top_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP)/views/lfe_top_$(corner).lib $(TOP)/views/lfe_top_$(corner).spef)
 views-top: $(TOP)/views/views.done $(TOP)/views/lfe_top.gds
@@ -74,7 +75,7 @@ $(foreach stage,$(lfe_top_STAGES),$(eval $(TOP)/$(stage).stamp: $(lfe_top_FLOW)/
 check-top: $(TOP)/10_global_route.odb
 	python3 scripts/check_top_floorplan.py --def $(TOP)/10_global_route.def --settings flow/top/settings.tcl \
 	  --partition-lef $(TOP_PARTITION_VIEWS)/lfe_partition.lef --guide $(TOP)/10_global_route.guide \
-	  --scan-report $(TOP)/reports/scan_chains.txt
+	  --scan-report $(TOP)/reports/9_scan_chains.txt
 
 # Run the top check on its bad inputs, which it must fail with the expected misses
 TOP_CHECK_CASE := python3 scripts/check_top_floorplan.py --def tests/cases/top_floorplan_bad.def \

@@ -77,6 +77,11 @@ if {$view eq "abstract"} {
   # Write the netlist
   write_verilog $views_dir/$design.v
   puts "views: wrote $views_dir/$design.v"
+
+  # Write the scan chains in their order
+  lassign [scan_chain_entries] entries labels noun
+  write_scan_chains $entries $labels $noun $views_dir/${design}_scan_chains.txt
+  puts "views: wrote $views_dir/${design}_scan_chains.txt"
 } elseif {$view in $view_corners} {
   # Read one corner
   # With several corners loaded in one session, every view would get the slow corner's clock to output.
