@@ -103,7 +103,7 @@ Inside each partition, its registers are clocked after its clock pin by a mean o
 corner, 136.2 ps at the typical corner and 111.4 ps at the fast corner, with spreads of 15.4, 11.5 and
 13.4 ps (the midpoints of early and late arrival, as the partition's timing views state them, run r40).
 In the final layouts (runs r35 and r36) a trunk from the ``core_clk`` pin feeds each partition's clock
-pin and the corner tile's own tree (doc/plan.rst, Clock tree). Timed flat across
+pin and the corner tile's own tree (Laburnum-LFE plan, Clock tree). Timed flat across
 the hierarchy on the sign-off parasitics of run r38, with late arrivals, the registers of ``core_clk`` are clocked
 at these means:
 

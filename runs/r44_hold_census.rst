@@ -33,15 +33,15 @@ Scan links
 =======================================  ================  ================
 Figure (shift mode, FF)                  Partition         Top
 =======================================  ================  ================
-Scan links                               5,447             11,203
-Links on one leaf / on two leaves        1,864 / 3,583     2,932 / 8,271
+Scan links                               5,455             11,203
+Links on one leaf / on two leaves        1,868 / 3,587     2,932 / 8,271
 Links with repair cells                  1,273             5,150
 Repair cells in links                    1,323             6,310
 Clock to QN, median                      39.4 ps           40.6 ps
 SI requirement with uncertainty, median  15.2 ps           15.0 ps
 Present slack of repaired links, worst   +15.9 ps          +19.9 ps
 Below 0 before repair (formula)          54                285
-Below 10 ps before repair (formula)      1,080             2,302
+Below 10 ps before repair (formula)      1,081             2,302
 Below 0 before repair (scratch)          16                152
 Below 10 ps before repair (scratch)      856               1,559
 Of those below 10 ps, on two leaves      all               all
@@ -49,20 +49,21 @@ Repaired links at 10 ps or more          200               2,889
 before repair (formula)
 =======================================  ================  ================
 
-Slack before repair of every scan link, formula estimate (the tables in ``summary.txt`` have 2 ps bins):
+Slack before repair of every scan link, formula estimate (``summary.txt`` has 2 ps bins, here added up
+by their lower edges):
 
 ==============  =========  =====
 Slack (ps)      Partition  Top
 ==============  =========  =====
 below -10       0          20
--10 to -4       2          59
--4 to 0         52         204
-0 to 4          223        501
-4 to 10         796        1,499
-10 to 20        2,104      3,610
-20 to 30        1,837      3,585
-30 to 40        235        1,114
-40 or more      198        611
+-10 to -4       2          60
+-4 to 0         52         205
+0 to 4          225        508
+4 to 10         802        1,509
+10 to 20        2,104      3,603
+20 to 30        1,838      3,581
+30 to 40        232        1,110
+40 or more      200        607
 ==============  =========  =====
 
 Capture less launch arrival, with the reconvergence credit, of the links below 10 ps (formula):
@@ -71,7 +72,7 @@ Capture less launch arrival, with the reconvergence credit, of the links below 1
 Skew (ps)       Partition  Top
 ==============  =========  =====
 0 to 10         5          3
-10 to 20        910        1,509
+10 to 20        911        1,509
 20 to 30        165        729
 30 to 40        0          59
 40 or more      0          2

@@ -242,3 +242,30 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0 (die and corner)
      - 0 judged (deck on sampled windows; rules that stock blocks break not judged); LVS 0 opens, 0 shorts
      - as r42; mutants 30 of 30 and 20 of 20 at both levels
+   * - r44
+     - both levels, b2d0e01, hold repair census of the layouts of r42 and r43
+     - census at FF in both modes; no layout change
+     - --
+     - --
+     - +6.1 (partition), +12.8 (top), FF
+     - --
+     - --
+     - hold cells 1,975 and 7,559; 74% of the top's scan links cross leaves
+   * - r45
+     - both levels, the flow's hold and setup against sign-off's on the layouts of r42 and r43
+     - timing only; no layout change
+     - +94.5 against +100.0 (top, SS, new procedure)
+     - --
+     - within 0.4 of sign-off on the worst ends (new procedure), up to 21.4 better before
+     - --
+     - --
+     - --
+   * - r46
+     - both levels, e681ba0, scan order after the tree, hold buffers, ECOs one corner at a time
+     - GDS; sign-off slack and electrical pass
+     - +137.7 (partition), +92.5 (top), func, SS
+     - 0
+     - +7.5 (partition), +9.2 (top), FF, both modes
+     - 0 (die and corner)
+     - 0 router violations
+     - 18,164 and 49,308 cells; hold cells 531 and 490

@@ -78,6 +78,9 @@ puts [format "census: worst hold slack %.2f ps" $worst]
 proc is_buffer {inst} {
   return [regexp {^(BUF|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
 }
+proc is_link_cell {inst} {
+  return [regexp {^(BUF|HB|INV)[^_]*_ASAP7} [[$inst getMaster] getName]]
+}
 proc is_hold_cell {inst} {
   return [regexp {^hold\d+$} [$inst getName]]
 }
@@ -120,8 +123,9 @@ proc tree_ends {net} {
 }
 
 # Find the source of a net behind its buffers
-# Returns the source pin or port and the buffers passed, nearest first.
-proc source_of {net} {
+# Returns the source pin or port and the buffers passed, nearest first. With links set, the walk also
+# passes inverters, since setup repair puts inverter pairs into scan links.
+proc source_of {net {links 0}} {
   set passed {}
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -134,7 +138,7 @@ proc source_of {net} {
       return [list "" $passed]
     }
     set inst [$driver getInst]
-    if {![is_buffer $inst]} {
+    if {!($links ? [is_link_cell $inst] : [is_buffer $inst])} {
       return [list [pin_name $driver] $passed]
     }
     lappend passed $inst
@@ -192,7 +196,7 @@ close $handle
 puts "census: [llength $hold_cells] hold repair cells end on [dict size $ends] pins"
 
 # Find every scan link
-# A link runs from one scan flop's QN to the next one's SI through buffers only. Each flop's leaf is the
+# A link runs from one scan flop's QN to the next one's SI through buffers and inverters only. Each flop's leaf is the
 # cell that drives its clock pin.
 proc leaf_of {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -210,7 +214,7 @@ foreach inst [$block getInsts] {
   if {[$si getNet] eq "NULL"} {
     continue
   }
-  lassign [source_of [$si getNet]] source passed
+  lassign [source_of [$si getNet] 1] source passed
   set launch [$block findInst [file dirname $source]]
   if {$launch eq "NULL" || [file tail $source] ne "QN" || ![string match SDFH* [[$launch getMaster] getName]]} {
     continue
@@ -298,13 +302,19 @@ if {$scratch} {
   estimate_parasitics -placement
   write_paths $out/paths_estimated.json $endpoints $through
 
+  # Count the buffers and hold buffers
+  proc count_buffers {} {
+    return [expr {[llength [get_cells -quiet -filter "ref_name =~ BUF*" *]] +
+      [llength [get_cells -quiet -filter "ref_name =~ HB*" *]]}]
+  }
+
   # Remove the repair cells by name
   # An empty or unmatched list would strip every buffer, the clock tree's too, so the buffers are counted
   # before and after.
   set names [lmap inst $hold_cells { $inst getName }]
-  set buffers [llength [get_cells -quiet -filter "ref_name =~ BUF*" *]]
+  set buffers [count_buffers]
   remove_buffers {*}$names
-  set removed [expr {$buffers - [llength [get_cells -quiet -filter "ref_name =~ BUF*" *]]}]
+  set removed [expr {$buffers - [count_buffers]}]
   if {$removed != [llength $names]} {
     error "census: removing [llength $names] repair cells took $removed buffers"
   }
