@@ -99,22 +99,22 @@ from the clock pin. Your registers that exchange data with the block should ther
 that arrival, so your tree reaches ``core_clk`` earlier by the block's insertion delay, given in the
 table of means below.
 
-Inside each partition, its registers are clocked after its clock pin by a mean of 181.1 ps at the slow
-corner, 136.2 ps at the typical corner and 111.4 ps at the fast corner, with spreads of 15.4, 11.5 and
-13.4 ps (the midpoints of early and late arrival, as the partition's timing views state them, run r40).
-In the final layouts (runs r35 and r36) a trunk from the ``core_clk`` pin feeds each partition's clock
+Inside each partition, its registers are clocked after its clock pin by a mean of 180.1 ps at the slow
+corner, 135.2 ps at the typical corner and 110.4 ps at the fast corner, with spreads of 14.4, 12.8 and
+13.8 ps (the midpoints of early and late arrival, as the partition's timing views state them, run r47).
+In the final layouts (runs r46 and r47) a trunk from the ``core_clk`` pin feeds each partition's clock
 pin and the corner tile's own tree (Laburnum-LFE plan, Clock tree). Timed flat across
-the hierarchy on the sign-off parasitics of run r38, with late arrivals, the registers of ``core_clk`` are clocked
+the hierarchy on the sign-off parasitics of run r47, with late arrivals, the registers of ``core_clk`` are clocked
 at these means:
 
 =========================  ==============================  ==============================
 Registers                  Slow corner                     Fast corner
 =========================  ==============================  ==============================
-The top's own (11,097)     352.2 ps                        213.2 ps
-Each partition (5,460)     350.0 to 363.2 ps (-2.2 to      223.0 to 233.9 ps (+9.8 to
-                           +11.1 ps from the top's)        +20.7 ps from the top's)
-Spread over all 32,937     40.4 ps                         37.5 ps
-``mgmt_clk`` (127)         78.0 ps, 1.9 ps spread          45.2 ps, 2.2 ps spread
+The top's own (11,097)     335.5 ps                        203.2 ps
+Each partition (5,460)     345.2 to 359.7 ps (+9.7 to      219.5 to 231.2 ps (+16.3 to
+                           +24.2 ps from the top's)        +28.0 ps from the top's)
+Spread over all 32,937     56.8 ps                         51.3 ps
+``mgmt_clk`` (127)         72.4 ps, 1.9 ps spread          42.6 ps, 2.2 ps spread
 =========================  ==============================  ==============================
 
 The requirements allow 100 ps across the hierarchy. The typical corner was not timed flat.
@@ -178,9 +178,8 @@ counted from the mean register clock arrival of the port's clock. Every port is 
 
 Every output comes from a register, and the handshake outputs (``key_ready``, ``res_valid``,
 ``ctl_ack``) are gated only by their domain's synchronized reset. On the final layout the top meets
-every budget with +100.0 ps of setup slack at the slow corner in functional mode and +12.8 ps of
-hold slack at the fast corner in both modes, and 20.2 ps of port skew at the slow corner (runs r41 and
-r42). These figures see the partitions through their timing views.
+every budget with +92.5 ps of setup slack at the slow corner in functional mode and +9.2 ps of
+hold slack at the fast corner in both modes, and 22.7 ps of port skew at the slow corner (run r47). These figures see the partitions through their timing views.
 
 Resets
 ------
@@ -213,9 +212,9 @@ Pin             Functional mode (``test_mode`` low)       Scan shift (``test_mod
                 period.
 ==============  ========================================  ================================================
 
-Timed flat across the hierarchy on the final layouts and the sign-off parasitics (run r38), the reset
-pins' shift hold into their first synchronizer stage is +53.9 ps (``core_rst_n``) and +53.8 ps (``mgmt_rst_n``) at the slow corner, and
-+25.7 ps and +22.2 ps at the fast corner.
+Timed flat across the hierarchy on the final layouts and the sign-off parasitics (run r47), the reset
+pins' shift hold into their first synchronizer stage is +87.4 ps (``core_rst_n``) and +57.5 ps
+(``mgmt_rst_n``) at the slow corner, and +43.3 ps and +21.7 ps at the fast corner.
 
 Test
 ----
@@ -264,9 +263,9 @@ slow corner. It draws this power on the virus run at the typical corner:
 =============================================  ==============  ========
 Part                                           Power           Run
 =============================================  ==============  ========
-Each partition                                 15.54 mW        r35
+Each partition                                 15.50 mW        r47
 Four next-hop SRAMs                            9.82 mW         r30
-One copy of the block, partitions included     84 mW           r37
+One copy of the block, partitions included     84 mW           r47
 Two copies in the chip                         168 mW
 =============================================  ==============  ========
 

@@ -369,6 +369,22 @@ The sum adds the worst spot of each level, wherever the two lie. The release run
 figures at both levels from a clean checkout, with the top's configuration fed from the (7, 7) um
 origin.
 
+The layouts of release 1.1, whose hold repair cells fell from 15,459 to 2,614 over the block, keep
+the same grid and read these figures in the whole sign-off run r47, fed as above:
+
+==========================================  ===========  ===========  ========  ========
+Level, release 1.1 layouts                  VDD          VSS          Limit     Run
+==========================================  ===========  ===========  ========  ========
+Partition                                   0.345%       0.342%       0.7%      r47
+Top, array from (7, 7) um                   1.225%       1.515%       1.7%      r47
+Sum at the virus load                       1.570%       1.857%       2.4%
+Sum at 1.25 times the virus load            1.963%       2.321%       3%
+==========================================  ===========  ===========  ========  ========
+
+The partition's worst spot moved to its clock root buffer, ``clkbuf_0_core_clk``, and the top's to a
+leaf buffer of the corner tile, ``clkbuf_leaf_24_core_clk``. The bump origins were not swept again on
+these layouts.
+
 Changes to the grid
 -------------------
 

@@ -107,7 +107,10 @@ Repair cells in all                              7,559             490
 ===============================================  ================  ================
 
 The census found the same worst hold as sign-off on each layout (+7.45 ps in the partition, +9.20 ps at
-the top). Its figures for release 1.0 are those of run r44.
+the top). On these layouts it first stopped twice: it counted only plain buffers when it stripped the
+repair cells, which are now mostly hold buffers, and it missed the links that setup repair had given
+inverter pairs. Both were mended in the census before these figures, and run r44's figures were taken
+again with it (the partition's 1.0 links rose from 5,447 to 5,455).
 
 The partition's hold cells now sit where hold is set by the interface and the macros: its inputs, whose
 minimum delay of 0 counts from the mean register clock arrival, and the SRAMs' inputs, which need about

@@ -269,3 +269,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0 (die and corner)
      - 0 router violations
      - 18,164 and 49,308 cells; hold cells 531 and 490
+   * - r47
+     - both levels, e681ba0, make signoff --record from a clean checkout, layouts of r46
+     - GDS, SIGNOFF PASS at both levels, figures recorded; own checks as in the record
+     - +137.7 (partition), +92.5 (top), func, SS
+     - 0
+     - +7.5 (partition), +9.2 (top), FF, both modes
+     - 0 (die and corner)
+     - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
+     - die 16,615 and 173,765 um2; 18,164 and 49,308 cells; IR 0.345% and 1.515%

@@ -6,18 +6,18 @@ lfe_partition,bench_move_full_load_cycles,2832
 lfe_partition,bench_nexthop_write_mgmt_cycles,9
 lfe_partition,bench_virus_lookups_per_cycle,3.967
 lfe_partition,bench_virus_moves,4
-lfe_partition,cell_area_um2,3544.94
+lfe_partition,cell_area_um2,3426.59
 lfe_partition,core_area_um2,15519.5
 lfe_partition,die_area_um2,16615.3
 lfe_partition,excepted_endpoints,0
 lfe_partition,exceptions,2
-lfe_partition,hold_slack_ns,0.006069
+lfe_partition,hold_slack_ns,0.007453
 lfe_partition,period_ns,1.176
-lfe_partition,power_mw,15.5379
-lfe_partition,setup_slack_ns,0.140469
+lfe_partition,power_mw,15.5016
+lfe_partition,setup_slack_ns,0.137688
 lfe_partition,synth_cells,15515
 lfe_partition,timed_endpoints,34394
-lfe_partition,wire_length_um,185526
+lfe_partition,wire_length_um,193438
 lfe_top,bench_depth_to_remap_cycles,6
 lfe_top,bench_key_to_result_cycles,14
 lfe_top,bench_lookups_per_cycle,4
@@ -25,16 +25,16 @@ lfe_top,bench_move_full_load_cycles,2832
 lfe_top,bench_nexthop_write_mgmt_cycles,9
 lfe_top,bench_virus_lookups_per_cycle,3.967
 lfe_top,bench_virus_moves,4
-lfe_top,cell_area_um2,8899.28
+lfe_top,cell_area_um2,8337.53
 lfe_top,core_area_um2,120787
 lfe_top,die_area_um2,173765
 lfe_top,excepted_endpoints,23614
 lfe_top,exceptions,14
-lfe_top,hold_slack_ns,0.012785
-lfe_top,max_delays_ns,23.0732
+lfe_top,hold_slack_ns,0.009196
+lfe_top,max_delays_ns,23.0349
 lfe_top,period_ns,1.176
-lfe_top,power_mw,83.9984
-lfe_top,setup_slack_ns,0.100009
-lfe_top,synth_cells,41681
+lfe_top,power_mw,83.5463
+lfe_top,setup_slack_ns,0.092474
+lfe_top,synth_cells,41754
 lfe_top,timed_endpoints,71442
-lfe_top,wire_length_um,613013
+lfe_top,wire_length_um,610533
