@@ -253,7 +253,7 @@ Testbench cases for the key path
 
 The sign-off command runs the testbench, and its mutants check counts a mutant as caught when a run
 fails. Two cases exist because mutants of the top's "all" draw survived every run up to release 1.0
-(numbers 9 and 26). Both survived only from the start of registers that the check uses, and were caught
+(numbers 9 and 26). Both survived only from the start of ones that the check uses, and were caught
 from a start of zeros, so the cases below do not depend on the start.
 
 The control run ends its key selection cases on a parity directory. Every entry whose index has an even
@@ -278,7 +278,16 @@ Each case was seen to fail once on the RTL with its mutation applied by hand (th
 aaba3cc3 tag b8 ... expected hit 1 data b26dbfefb79bf9c7``), and the earlier testbench passed on the same
 mutated RTL from the check's start. The mutants check's own result is in run r43.
 
-A run's random traffic is not the same from every start of the registers: the ordering run sent 12,832
-keys from a start of zeros and 12,842 from the check's start, so a mutant can be caught from one start
-and missed from another. Which start-dependent value steers the traffic was not traced. The two cases
-above were written to catch their mutants from either start.
+A run's random traffic depends on the start value of the testbench's ``core_clk``, which is declared
+without one, and on no register of the design. From a start of ones, the clock process makes a falling
+edge at time 0, so the key driver runs once before the first clock edge. Verilator evaluates the four
+calls of ``rnd()`` in the key driver's idle branch even when ``lane_noise`` is clear, so that extra
+cycle takes four numbers from the stimulus generator, and every later row, record, key, wait and request
+gap of the run is drawn from a shifted sequence. The ordering run sends 12,996 keys from a start of
+zeros and 12,911 from the start of ones that the mutants check uses (12,832 and 12,842 with the testbench
+of release 1.0), and the second simulator, which draws nothing on idle cycles, sends 13,001 from zeros.
+In a scratch copy of the testbench with ``core_clk`` declared at 0, all 11 runs printed the same lines
+from a start of zeros, of ones and from two random starts, and passed. That is four starts, not a proof.
+The testbench is locked for release 1.1, so the declaration stays as it is, and a mutant can still be
+caught from one start and missed from another. The two cases above were written to catch their mutants
+from either start.

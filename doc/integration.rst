@@ -104,7 +104,7 @@ corner, 135.2 ps at the typical corner and 110.4 ps at the fast corner, with spr
 13.8 ps (the midpoints of early and late arrival, as the partition's timing views state them, run r47).
 In the final layouts (runs r46 and r47) a trunk from the ``core_clk`` pin feeds each partition's clock
 pin and the corner tile's own tree (Laburnum-LFE plan, Clock tree). Timed flat across
-the hierarchy on the sign-off parasitics of run r47, with late arrivals, the registers of ``core_clk`` are clocked
+the hierarchy on the sign-off parasitics of runs r47 and r48, with late arrivals, the registers of ``core_clk`` are clocked
 at these means:
 
 =========================  ==============================  ==============================
@@ -179,7 +179,7 @@ counted from the mean register clock arrival of the port's clock. Every port is 
 Every output comes from a register, and the handshake outputs (``key_ready``, ``res_valid``,
 ``ctl_ack``) are gated only by their domain's synchronized reset. On the final layout the top meets
 every budget with +92.5 ps of setup slack at the slow corner in functional mode and +9.2 ps of
-hold slack at the fast corner in both modes, and 22.7 ps of port skew at the slow corner (run r47). These figures see the partitions through their timing views.
+hold slack at the fast corner in both modes, and 22.7 ps of port skew at the slow corner (runs r47 and r48). These figures see the partitions through their timing views.
 
 Resets
 ------
@@ -212,7 +212,7 @@ Pin             Functional mode (``test_mode`` low)       Scan shift (``test_mod
                 period.
 ==============  ========================================  ================================================
 
-Timed flat across the hierarchy on the final layouts and the sign-off parasitics (run r47), the reset
+Timed flat across the hierarchy on the final layouts and the sign-off parasitics (runs r47 and r48), the reset
 pins' shift hold into their first synchronizer stage is +87.4 ps (``core_rst_n``) and +57.5 ps
 (``mgmt_rst_n``) at the slow corner, and +43.3 ps and +21.7 ps at the fast corner.
 
@@ -252,7 +252,7 @@ put inverter pairs into a link, so a chain may invert. The hand-off gives each c
 traced from the final netlist: ``lfe_partition_scan_chains.txt`` for the partition's four chains and
 ``lfe_top_scan_chains.txt`` for the top's part of each of the 17 chains, each with its entry and its
 inversion by flop count. The scan shift simulation passed through all 17 chains of the final netlists
-in their new order (run r46), and its log gives each chain's inversion with the inverters counted.
+in their new order (runs r46 to r48), and its log gives each chain's inversion with the inverters counted.
 
 Power
 -----
@@ -263,9 +263,9 @@ slow corner. It draws this power on the virus run at the typical corner:
 =============================================  ==============  ========
 Part                                           Power           Run
 =============================================  ==============  ========
-Each partition                                 15.50 mW        r47
+Each partition                                 15.50 mW        r47, r48
 Four next-hop SRAMs                            9.82 mW         r30
-One copy of the block, partitions included     84 mW           r47
+One copy of the block, partitions included     84 mW           r47, r48
 Two copies in the chip                         168 mW
 =============================================  ==============  ========
 

@@ -97,7 +97,9 @@ Results leave in the order in which their keys arrived, and a result beat fills 
 up, so ``res_valid`` is always ``0001``, ``0011``, ``0111`` or ``1111`` when it is not zero. Lane ``i``
 carries the next-hop record in ``res_data[64*i+63:64*i]``, the key's tag in ``res_tag[8*i+7:8*i]`` and
 ``res_hit[i]``. A result beat may mix keys of different key beats. While ``res_ready`` is low the result
-beat holds its value. The block may present a result beat whether or not ``res_ready`` is high.
+beat holds its value. The block may present a result beat whether or not ``res_ready`` is high. A lane
+whose ``res_valid`` bit is low carries no result: its data, tag and hit bits have no defined value, and
+after power-up they may hold the start values of registers that have no reset.
 
 Lookup function
 ~~~~~~~~~~~~~~~

@@ -373,17 +373,17 @@ The layouts of release 1.1, whose hold repair cells fell from 15,459 to 2,614 ov
 the same grid and read these figures in the whole sign-off run r47, fed as above:
 
 ==========================================  ===========  ===========  ========  ========
-Level, release 1.1 layouts                  VDD          VSS          Limit     Run
+Level, release 1.1 layouts                  VDD          VSS          Limit     Runs
 ==========================================  ===========  ===========  ========  ========
-Partition                                   0.345%       0.342%       0.7%      r47
-Top, array from (7, 7) um                   1.225%       1.515%       1.7%      r47
+Partition                                   0.345%       0.342%       0.7%      r47, r48
+Top, array from (7, 7) um                   1.225%       1.515%       1.7%      r47, r48
 Sum at the virus load                       1.570%       1.857%       2.4%
 Sum at 1.25 times the virus load            1.963%       2.321%       3%
 ==========================================  ===========  ===========  ========  ========
 
 The partition's worst spot moved to its clock root buffer, ``clkbuf_0_core_clk``, and the top's to a
-leaf buffer of the corner tile, ``clkbuf_leaf_24_core_clk``. The bump origins were not swept again on
-these layouts.
+leaf buffer of the corner tile, ``clkbuf_leaf_24_core_clk``. The release run of 1.1 (r48) read the same
+figures from a clean checkout. The bump origins were not swept again on these layouts.
 
 Changes to the grid
 -------------------

@@ -278,3 +278,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0 (die and corner)
      - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
      - die 16,615 and 173,765 um2; 18,164 and 49,308 cells; IR 0.345% and 1.515%
+   * - r48
+     - both levels, 6041372, release 1.1: make signoff --release from a clean checkout, layouts of r46
+     - GDS, SIGNOFF PASS at both levels under the release bars; hand-off and own checks as in the record
+     - +137.7 (partition), +92.5 (top), func, SS
+     - 0
+     - +7.5 (partition), +9.2 (top), FF, both modes
+     - 0 (die and corner)
+     - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
+     - as r47; mutants 30 of 30 and 20 of 20 at both levels
