@@ -93,6 +93,29 @@ top's placement stages are those of release 1.0, but for the rule that keeps syn
 chain's end, which moved with the same logic into the common procedures, and the common files and
 settings gained only procedures and values that later stages use.
 
+Partition register means
+------------------------
+
+The partitions' register means lie further after the top's than in release 1.0 (+9.7 to +24.2 ps at SS
+and +16.3 to +28.0 ps at FF, against -2.2 to +11.1 and +9.8 to +20.7 ps), within the 35 ps allowed. To
+find why, the top of release 1.0 (commit b2d0e01) was built again in a scratch clone through its clock
+tree stage, and that stage's trunk report was set beside this run's::
+
+  release 1.0  slow corner (late), root 40.0 ps, 11097 top registers at a mean 362.8 ps
+               slow corner, u_partition_0 leg 126.4 ps, ... registers 382.1 ps, +19.3 ps from the top's mean
+               fast corner (early), root 18.6 ps, 11097 top registers at a mean 188.7 ps
+  release 1.1  slow corner (late), root 39.5 ps, 11097 top registers at a mean 343.5 ps
+               slow corner, u_partition_0 leg 124.3 ps, ... registers 377.3 ps, +33.8 ps from the top's mean
+               fast corner (early), root 18.4 ps, 11097 top registers at a mean 177.3 ps
+
+The legs to the partitions kept their delays within 2.1 ps at both corners. The top's own tree changed:
+on the new placement the tree builder made 910 buffers in 5 to 6 levels (latency 250.7 to 291.7 ps)
+where release 1.0 had 830 in 6 to 7 (273.6 to 306.6 ps), so the top's registers came 19.3 ps earlier at
+SS and 11.4 ps at FF. The trunk's corner tile leg has two fixed delay cells, and so the partitions moved
+later against the top's registers by those amounts. The stage's figures are the flow's own, before
+routing and repair; flat timing on the sign-off parasitics reads the offsets above. The fix would set
+the corner tile leg from the tree that it feeds, and it is listed in the README.
+
 Not run here: the bump sweep (the grid and bump array are those of release 1.0), and the testbench in
 the second simulator (tools/README.rst).
 
