@@ -218,7 +218,8 @@ Every depth in the range leaves the total under 118,000, and ``QUEUE_DEPTH`` is 
 nearest. The clock trees and hold repair add cells later, which these counts leave out.
 
 With the real control units the top placed 47,808 cells (run r22), so the total at first placement is
-4 x 17,289 + 47,808 = 116,964, which is the requirements' 118,000 placed cells. The split between the
+4 x 17,289 + 47,808 = 116,964, which is the requirements' 118,000 placed cells. The layouts of release
+1.1 place 4 x 17,284 + 48,639 = 117,775 (run r48). The split between the
 levels differs from the first estimate (18,000 for the top, 25,000 for each partition) because the top
 holds 11,097 ``core_clk`` registers (run r22): the reorder buffer, the next-hop result registers, the
 directory and the dispatch queues. Each level's cell limit in its sign-off configuration is twice its
