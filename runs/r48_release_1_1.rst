@@ -120,8 +120,8 @@ A scratch build of commit 8b10f3e with a third ``BUFx6f_ASAP7_75t_SL`` in the co
 only through the clock tree stage, put the top's registers at a mean of 357.8 ps (SS) and 185.3 ps
 (FF), and the partitions at +19.6, -3.1, +18.2 and -0.5 ps from it at SS and +29.0, +11.3, +28.1 and
 +12.8 ps at FF, close to release 1.0's offsets at that stage. Its repair after the tree left 49,808
-cells against this run's 49,046, and it was not routed or judged, so its hold and setup figures are
-unknown.
+cells against this run's 49,046, and it was not routed or judged here. Run r49 takes the same change through
+routing and timing.
 
 Not run here: the bump sweep (the grid and bump array are those of release 1.0), and the testbench in
 the second simulator (tools/README.rst).

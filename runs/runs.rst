@@ -287,3 +287,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0 (die and corner)
      - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
      - as r47; mutants 30 of 30 and 20 of 20 at both levels
+   * - r49
+     - top, trial of a third delay cell in the clock trunk's corner tile leg on 8b47c64 (not committed)
+     - GDS; sign-off slack, electrical and clocks pass; flat timing
+     - +100.7 (top), func, SS
+     - 0
+     - +12.8 (top), FF, both modes
+     - not judged
+     - not run
+     - 52,766 cells (ECO slew repair over the whole design); partition means -6.9 to +9.7 ps at SS
