@@ -50,5 +50,5 @@ break a limit, and it is listed in the README. The trial's final DEF has MD5 257
 bcaf5fe1. ``runs/pictures/r49_top_gds.png`` is drawn from its GDS as the README's picture is.
 
 Not run on the trial: the rest of the sign-off (DRC, LVS, IR, power, gatesim, mutants, record), the
-hand-off views, the scan shift simulation and the other own checks. Flat timing ran in func mode at both
-corners and in shift mode at SS.
+hand-off views, the scan shift simulation and the other own checks. Flat timing ran in both modes at both
+corners with 0 misses ("flat: 0 of 4 runs missed").
