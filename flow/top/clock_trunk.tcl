@@ -1,82 +1,6 @@
 # Top clock trunk
 
-# Add one trunk buffer behind a net
-proc add_trunk_buffer {cell name input place} {
-  global db block trunk_nets
-  set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  lassign $place x y
-  $inst setLocation [to_dbu $x] [to_dbu $y]
-  $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
-  lappend trunk_nets $net
-  return $net
-}
-
-# Read a partition clock latency from its timing view
-# The view's clock tree path arcs give the mean register latency behind core_clk against the slew at the
-# pin, max_clock_tree_path for late arrivals and min_clock_tree_path for early ones.
-proc view_clock_latency {corner type slew} {
-  global partition_views
-  set handle [open $partition_views/lfe_partition_$corner.lib]
-  set text [read $handle]
-  close $handle
-  set pin [string first {pin("core_clk")} $text]
-  set arc [string first "timing_type : $type;" $text $pin]
-  if {$pin < 0 || $arc < 0 ||
-      ![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values] ||
-      ![regexp -start [string first "lu_table_template($template)" $text] {index_1\("([^"]+)"\)} $text -> index]} {
-    error "clock trunk: no $type arc at core_clk in the $corner view"
-  }
-  set slews [split $index ,]
-  set delays [split $values ,]
-  set last [expr {[llength $slews] - 1}]
-  set slew [expr {min(max($slew, [lindex $slews 0]), [lindex $slews $last])}]
-  for {set i 1} {$i < $last && $slew > [lindex $slews $i]} {incr i} {}
-  set low [lindex $slews $i-1]
-  set high [lindex $slews $i]
-  set share [expr {double($slew - $low) / ($high - $low)}]
-  return [expr {[lindex $delays $i-1] + $share * ([lindex $delays $i] - [lindex $delays $i-1])}]
-}
-
-# Report the trunk at both corners
-# The slow corner compares late arrivals and the fast corner early ones, so that each level's figure
-# carries the same derate. A partition's register mean is its clock pin's arrival and the view's latency at
-# the pin's slew. Note that the placement estimate takes the nets into the partition pins as signal wires,
-# so the legs read 15 to 30 ps longer here than after routing.
-proc report_clock_trunk {report} {
-  global partition_master trunk_partitions
-  set lines {}
-  foreach {corner edge type} {slow max max_clock_tree_path fast min min_clock_tree_path} {
-    set_scene $corner
-    set arrivals {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-      if {[regexp {^(SDF|DFF)} [get_property [get_property $pin instance] ref_name]]} {
-        lappend arrivals [get_property $pin arrival_${edge}_rise]
-      }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set root [get_property [get_pins clock_trunk_root/Y] arrival_${edge}_rise]
-    lappend lines [format "clock trunk: %s corner (%s), root %.1f ps, %d top registers at a mean %.1f ps" \
-      $corner [expr {$edge eq "max" ? "late" : "early"}] $root [llength $arrivals] $mean]
-    foreach inst $trunk_partitions {
-      set pin [get_pins [$inst getName]/core_clk]
-      set arrival [get_property $pin arrival_${edge}_rise]
-      set slew [get_property $pin slew_${edge}_rise]
-      set inside [view_clock_latency $corner $type $slew]
-      lappend lines [format "clock trunk: %s corner, %s leg %.1f ps, pin %.1f ps at %.1f ps slew, %.1f ps inside,\
-        registers %.1f ps, %+.1f ps from the top's mean" $corner [$inst getName] [expr {$arrival - $root}] \
-        $arrival $slew $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - $mean}]]
-    }
-  }
-  set handle [open $report a]
-  puts $handle [join $lines "\n"]
-  close $handle
-  puts [join $lines "\n"]
-}
+source [file join [file dirname [info script]] trunk.tcl]
 
 # Find the trunk's places
 # The root and the delay cells stand in the corner tile's top right corner, beside the core_clk pin. The
@@ -104,17 +28,9 @@ foreach iterm $tree_inputs {
   $iterm disconnect
 }
 set root_net [add_trunk_buffer $trunk_root_buffer clock_trunk_root $clock_net $root_place]
-
-# Build the corner tile's leg
-set net $root_net
-set stage 0
-foreach cell [dict get $trunk_legs corner delay] {
-  set net [add_trunk_buffer $cell clock_trunk_corner_delay_[incr stage] $net $root_place]
-}
 foreach iterm $tree_inputs {
-  $iterm connect $net
+  $iterm connect $root_net
 }
-puts "clock trunk: corner tile leg of $stage delay cells to [llength $tree_inputs] tree root input"
 
 # Build each partition's leg
 # The driver's and the end buffer's nets are the long wires of the leg, and keep to the trunk's layers.
@@ -137,6 +53,53 @@ foreach inst $trunk_partitions {
     [expr {abs([to_microns [$pin_box xCenter]] - [lindex $end_place 0]) + \
       abs([to_microns [$pin_box yCenter]] - [lindex $end_place 1])}]]
 }
+
+# Choose the corner tile's leg
+# The top's registers hang on the tree that the tree builder made for the corner tile, and the leg delays
+# that tree against the partition legs, whose delay is mostly wire. The tree's depth follows the
+# placement, so the leg is chosen here from the tree as built: each candidate is built and timed at both
+# corners, and the one that keeps the partitions' register means nearest the top's at both, worst case,
+# wins. A candidate is up to trunk_corner_leg_most of trunk_corner_leg_cell, the last of them any of
+# trunk_corner_leg_last_cells, which sets the step between counts, and within 0.5 ps the shorter leg
+# stands. The excess of each partition leg's estimate over its routed delay is taken off first. The
+# candidates' top means go to 9_corner_leg.txt, from which the ECO stage may trim the leg.
+set ::clock_tree_built 1
+read_constraints
+set candidates [list {}]
+for {set count 1} {$count <= $trunk_corner_leg_most} {incr count} {
+  foreach last $trunk_corner_leg_last_cells {
+    lappend candidates [concat [lrepeat [expr {$count - 1}] $trunk_corner_leg_cell] [list $last]]
+  }
+}
+set best {}
+set leg_report [open $build_dir/reports/9_corner_leg.txt w]
+foreach cells $candidates {
+  set_corner_leg $cells
+  estimate_parasitics -placement
+  set figures [measure_clock_trunk]
+  set offsets {}
+  foreach offset [trunk_offsets $figures] inst [concat $trunk_partitions $trunk_partitions] {
+    regexp {(\d+)$} [$inst getName] -> index
+    lappend offsets [expr {$offset - [dict get $trunk_leg_estimate_excess $index]}]
+  }
+  puts $leg_report [format "%s %.2f %.2f" [expr {[llength $cells] ? [join $cells ,] : "none"}] \
+    [lindex [dict get $figures slow top] 2] [lindex [dict get $figures fast top] 2]]
+  set worst [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+  puts [format "clock trunk: corner tile leg of %d cells (%s), top mean %.1f ps slow, %.1f ps fast,\
+    partitions from it %s ps slow, %s ps fast after the estimate's excess, worst %.1f ps" [llength $cells] \
+    [expr {[llength $cells] ? [join [lmap cell $cells { lindex [split $cell _] 0 }] " "] : "none"}] \
+    [lindex [dict get $figures slow top] 2] [lindex [dict get $figures fast top] 2] \
+    [join [lmap offset [lrange $offsets 0 3] { format %+.1f $offset }] /] \
+    [join [lmap offset [lrange $offsets 4 7] { format %+.1f $offset }] /] $worst]
+  if {![llength $best] || $worst < [lindex $best 1] - 0.5} {
+    set best [list $cells $worst]
+  }
+}
+close $leg_report
+lassign $best cells worst
+set_corner_leg $cells
+puts [format "clock trunk: corner tile leg chosen, %d cells (%s), worst partition offset %.1f ps" \
+  [llength $cells] [join $cells " "] $worst]
 
 # Space the trunk's wires apart
 create_ndr -name clock_trunk_spacing -spacing $trunk_spacing

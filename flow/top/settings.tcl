@@ -196,21 +196,42 @@ set sram_halo $row_halo
 # The tree builder clocks the corner tile's registers alone, and the trunk then feeds that tree and the
 # four partitions from a root buffer beside the core_clk pin. Each partition leg runs from the root to a
 # driver in the rows nearest its partition and on to the clock pin, on M6 and M7. The places make the
-# wires of the legs alike: P0 and P2 end about 80 um from their pins, P1 and P3 about 55 um. The delay
-# cells stand at the root and set each leg's delay at both corners. The corner tile's leg is delayed by
-# SLVT buffers, which scale least from the fast corner to the slow one, because the partition legs' extra
-# delay is mostly wire, which does not scale at all. The trunk's wires keep twice the spacing on M6 and
-# M7, because neighbours on the same routes had moved a leg's delay by 8 ps from one run to the next.
+# wires of the legs alike: P0 and P2 end about 80 um from their pins, P1 and P3 about 55 um. The corner
+# tile's leg is chosen in the clock tree stage from the tree that it feeds, among chains of SLVT buffers,
+# which scale least from the fast corner to the slow one, because the partition legs' delay is mostly
+# wire, which does not scale at all. The trunk's wires keep twice the spacing on M6 and M7, because
+# neighbours on the same routes had moved a leg's delay by 8 ps from one run to the next. P0's leg read
+# 9 to 13 ps later than P1's and P2's, and 13 to 26 ps later than P3's, as the mean of both corners on
+# the routed layouts of runs r48, r49 and r51, so the other three legs start with one SLVT delay cell,
+# 14 ps at SS and 8 ps at FF.
 set trunk_root_buffer BUFx16f_ASAP7_75t_L
 set trunk_leg_layers M6-M7
 set trunk_spacing {M6:M7 *2}
 set trunk_legs {
-  corner {delay {BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}}
   0 {delay {} driver BUFx16f_ASAP7_75t_L end BUFx16f_ASAP7_75t_L place notch_channel_top}
-  1 {delay {} driver BUFx16f_ASAP7_75t_L end BUFx16f_ASAP7_75t_L place notch_channel_bottom}
-  2 {delay {} driver BUFx16f_ASAP7_75t_L end BUFx16f_ASAP7_75t_L place corner_column_bottom}
-  3 {delay {} driver BUFx16f_ASAP7_75t_L end BUFx16f_ASAP7_75t_L place arm_channel_top}
+  1 {delay {BUFx6f_ASAP7_75t_SL} driver BUFx16f_ASAP7_75t_L end BUFx16f_ASAP7_75t_L place notch_channel_bottom}
+  2 {delay {BUFx6f_ASAP7_75t_SL} driver BUFx16f_ASAP7_75t_L end BUFx16f_ASAP7_75t_L place corner_column_bottom}
+  3 {delay {BUFx6f_ASAP7_75t_SL} driver BUFx16f_ASAP7_75t_L end BUFx16f_ASAP7_75t_L place arm_channel_top}
 }
+set trunk_corner_leg_cell BUFx6f_ASAP7_75t_SL
+set trunk_corner_leg_last_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set trunk_corner_leg_most 6
+
+# Placement estimate's excess on each partition leg
+# The estimate takes the legs' nets as signal wires on the placement. Against the flat check on the
+# sign-off extraction of the routed layout, each partition's offset from the top's mean read this much
+# later at the clock tree stage, in ps: the mean of both corners in runs r48 and r49, whose four figures
+# for a leg lie within 3.2 ps of each other. Both had this trunk on two different trees, so the excess
+# belongs to the legs' routes, which the floorplan fixes.
+set trunk_leg_estimate_excess {0 9.8 1 -0.1 2 18.6 3 5.5}
+
+# Trim of the corner tile's leg in the ECO stage
+# A partition's timing view puts its register mean earlier than flat timing of its netlist on its own
+# extraction does, by 4.6 to 5.6 ps at SS and 2.1 to 4.0 ps at FF on the four copies (run r52), so the
+# trim adds these means to the view's offsets. A new leg must gain at least trunk_trim_least.
+set trunk_view_shortfall {slow 5.1 fast 3.2}
+set trunk_trim_least 2.0
 
 # Margins of timing repair
 # Setup keeps 10 ps for the routed wires after the tree, and hold 10 ps for flat timing across the

@@ -35,14 +35,14 @@ clock-tree-top: $(TOP)/9_clock_tree.odb
 route-top: $(TOP)/10_global_route.odb
 detail-route-top: $(TOP)/11_detail_route.odb
 fill-top: $(TOP)/12_fill.odb
-$(TOP)/9_clock_tree.stamp: $(TOP)/8_detail_place.odb $(lfe_top_FLOW)/clock_trunk.tcl
+$(TOP)/9_clock_tree.stamp: $(TOP)/8_detail_place.odb $(lfe_top_FLOW)/clock_trunk.tcl $(lfe_top_FLOW)/trunk.tcl
 $(TOP)/10_global_route.stamp: $(TOP)/9_clock_tree.odb
 $(TOP)/11_detail_route.stamp: $(TOP)/10_global_route.odb
 $(TOP)/12_fill.stamp: $(TOP)/11_detail_route.odb
 
 # Top ECO on the filled database, then the hold ECO, which writes the final database, DEF and netlist
 final-top: $(TOP)/14_hold_eco.odb
-$(TOP)/13_eco.stamp: $(TOP)/12_fill.odb
+$(TOP)/13_eco.stamp: $(TOP)/12_fill.odb $(lfe_top_FLOW)/trunk.tcl $(lfe_top_FLOW)/trunk_offsets.tcl flow/signoff_corner.tcl
 $(TOP)/14_hold_eco.stamp: $(TOP)/13_eco.odb flow/hold_eco.tcl flow/signoff_corner.tcl
 $(TOP)/final/lfe_top.odb $(TOP)/final/lfe_top.def $(TOP)/final/lfe_top.v: $(TOP)/14_hold_eco.odb ;
 
