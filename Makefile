@@ -229,7 +229,7 @@ signoff: gds-partition gds-top
 	$(MAKE) check-flat-timing FLAT_SPEF="$(SIGNOFF_SPEF)" || failed="$$failed check-flat-timing"; \
 	$(MAKE) check-bus-routes BUS_ROUTES_DEF=$(BUILD)/lfe_top/final/lfe_top.def BUS_ROUTES_GUIDE= \
 	  || failed="$$failed check-bus-routes(routed)"; \
-	for check in reset-x scan-shift-partition scan-shift-top; do \
+	for check in reset-x bench-starts scan-shift-partition scan-shift-top; do \
 	  $(MAKE) -f tools/bench.mk $$check SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \

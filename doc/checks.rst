@@ -278,16 +278,28 @@ Each case was seen to fail once on the RTL with its mutation applied by hand (th
 aaba3cc3 tag b8 ... expected hit 1 data b26dbfefb79bf9c7``), and the earlier testbench passed on the same
 mutated RTL from the check's start. The mutants check's own result is in run r43.
 
-A run's random traffic depends on the start value of the testbench's ``core_clk``, which is declared
-without one, and on no register of the design. From a start of ones, the clock process makes a falling
-edge at time 0, so the key driver runs once before the first clock edge. Verilator evaluates the four
-calls of ``rnd()`` in the key driver's idle branch even when ``lane_noise`` is clear, so that extra
-cycle takes four numbers from the stimulus generator, and every later row, record, key, wait and request
-gap of the run is drawn from a shifted sequence. The ordering run sends 12,996 keys from a start of
-zeros and 12,911 from the start of ones that the mutants check uses (12,832 and 12,842 with the testbench
-of release 1.0), and the second simulator, which draws nothing on idle cycles, sends 13,001 from zeros.
-In a scratch copy of the testbench with ``core_clk`` declared at 0, all 11 runs printed the same lines
-from a start of zeros, of ones and from two random starts, and passed. That is four starts, not a proof.
-The testbench is locked for release 1.1, so the declaration stays as it is, and a mutant can still be
-caught from one start and missed from another. The two cases above were written to catch their mutants
-from either start.
+Every clock of the testbench is declared with a start value of 0, so no process sees an edge at time 0
+and a run's traffic does not depend on the simulator's start state. While ``core_clk`` was declared
+without one, a start of ones made a falling edge at time 0 and the key driver ran once before the first
+clock edge. Verilator evaluates the four calls of ``rnd()`` in the key driver's idle branch even when
+``lane_noise`` is clear, so that extra cycle took four numbers from the stimulus generator and every
+later row, record, key, wait and request gap of the run was drawn from a shifted sequence. The ordering
+run sent 12,996 keys from a start of zeros and 12,911 from ones. The testbench's other variables are
+two-state, which start at 0 in every simulator, or are written before they are read.
+
+``make bench-starts`` holds the testbench to this. It runs each of the 11 runs of the sign-off's list,
+with the core period last, from a start of zeros, of ones and from two random starts with fixed seeds (11
+and 12), in Verilator and in the second simulator's two-state mode over the testbench and the design.
+Each run must pass, and its whole output must be the same from every start of its simulator. Only
+Verilator's two closing lines, which give wall and CPU time, are left out of the comparison. The two
+simulators are not compared with each other, because only Verilator draws on idle cycles (the ordering
+run sends 13,001 keys in the second simulator). Icarus Verilog has no option for a start state, since
+every four-state variable starts at X, and it does not compile the testbench's model, so it is not used.
+On the earlier declaration the target failed in 10 of the 11 Verilator runs, where the start of ones
+differed from the others at the first cycle count printed after both domains left reset (``[9080] setup
+done`` from zeros and ``[9106] setup done`` from ones in the ordering run). The random run from ones, and
+every run from the two random starts, printed the same lines as from zeros. On the present testbench all
+88 runs passed (run r56) with the same lines from each start, in 457 s at 4 threads from an empty build
+folder, of which the Verilator build takes about 140 s. The target runs in ``make signoff`` and not in
+CI. Four starts are a sample, not a proof. With these declarations the mutants check caught 30 of 30
+mutants of the "all" draw and 20 of 20 of the control draw at both levels (run r56).

@@ -87,6 +87,29 @@ $(BENCH_DIR)/poppy/%.result: $(BENCH_DIR)/files.f $(BENCH_FILES) bench-always
 
 bench-always:
 
+# Every bench run from four start states
+# Each run must pass and print the same lines from zeros, ones and two seeded random starts of its
+# simulator. Only Verilator's closing lines of wall and CPU time are left out of the comparison.
+# A Poppy run keeps about two cores busy even with --threads 1, so it counts as two of BENCH_THREADS.
+BENCH_STARTS_DIR ?= $(BENCH_DIR)/starts
+BENCH_START_SEEDS ?= 11 12
+BENCH_STARTS_POPPY = $(BENCH_POPPY) sim -f $(BENCH_DIR)/files.f --top lfe_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
+  --threads 1 --build-threads 1 --cache $(BENCH_STARTS_DIR)/poppy/{label}/cache --two-state-fast \
+  --two-state-module lfe_tb {start} {plusargs}
+BENCH_STARTS = python3 scripts/bench_starts.py --design designs/lfe_top.json --last $(BENCH_PERIOD) \
+  --jobs $(BENCH_THREADS) --out $(BENCH_STARTS_DIR) \
+  --simulator 'verilator=$(BENCH_DIR)/verilator/lfe_tb {start} {plusargs}' \
+  --start verilator:zeros=+verilator+rand+reset+0 --start verilator:ones=+verilator+rand+reset+1 \
+  $(foreach seed,$(BENCH_START_SEEDS),--start 'verilator:random-$(seed)=+verilator+rand+reset+2 +verilator+seed+$(seed)') \
+  --drop 'verilator=^- Verilator: ' --own 'verilator=^- ' \
+  --simulator 'poppy=$(BENCH_STARTS_POPPY)' --own 'poppy=^poppy: ' --cores poppy=2 \
+  --start poppy:zeros=--two-state=0 --start poppy:ones=--two-state=1 \
+  $(foreach seed,$(BENCH_START_SEEDS),--start poppy:random-$(seed)=--two-state=random:$(seed))
+
+.PHONY: bench-starts
+bench-starts: $(BENCH_DIR)/verilator/lfe_tb $(BENCH_DIR)/files.f
+	$(BENCH_STARTS)
+
 bench-clean:
 	rm -rf $(BENCH_DIR)
 
