@@ -219,7 +219,8 @@ nearest. The clock trees and hold repair add cells later, which these counts lea
 
 With the real control units the top placed 47,808 cells (run r22), so the total at first placement is
 4 x 17,289 + 47,808 = 116,964, which is the requirements' 118,000 placed cells. The layouts of release
-1.1 place 4 x 17,284 + 48,639 = 117,775 (run r48). The split between the
+1.1 place 4 x 17,284 + 48,639 = 117,775 (run r48), and those of release 1.1.1, whose top placement
+repairs without noise cures, 4 x 17,284 + 48,298 = 117,434 (run r55). The split between the
 levels differs from the first estimate (18,000 for the top, 25,000 for each partition) because the top
 holds 11,097 ``core_clk`` registers (run r22): the reorder buffer, the next-hop result registers, the
 directory and the dispatch queues. Each level's cell limit in its sign-off configuration is twice its
@@ -362,8 +363,10 @@ scale like a cell path. With the LVT buffers of the legs (r = 1.75 at their load
 corners with 39 ps of cells at FF (69 ps at SS) and 19 ps of wire. The partition legs cross 190 to 230
 um without a row on the way, which gives them 27 to 39 ps of wire. They are therefore too long at both
 corners by a nearly equal amount. The corner tile's leg makes up that amount with delay cells. No cell
-scales as little as wire, and SLVT scales least (r = 1.6 to 1.75 at light load), so the leg holds two
-BUFx6f SLVT buffers. The error that remains is P0's extra wire, which the rows do not allow to shorten.
+scales as little as wire, and SLVT scales least (r = 1.6 to 1.75 at light load), so the leg holds SLVT
+buffers: two BUFx6f in the trunk run below and through release 1.1, and since release 1.1.1 as many as
+the tree needs (Choosing the corner tile's leg, below). The error that remains is P0's extra wire, which
+the rows do not allow to shorten.
 
 ===  ==============  ==============  ================  ================  ================
 Leg  Leg SS/FF       Cells SS/FF     View SS/FF        Sum SS/FF         From top SS/FF
@@ -391,6 +394,35 @@ top's late arrival at SS and early arrival at FF with a partition latency halfwa
 late figures, on the placement estimate. Measured as above, on its extracted layout, that tree had
 the partitions -16.7 to -1.3 ps from the top's mean at SS and -3.0 to +13.2 ps at FF.
 
+Choosing the corner tile's leg
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder's tree for the corner tile follows the placement: on the placement of release 1.1 it
+came out one level shallower than on release 1.0's, and with the leg's two cells kept, the partitions lay
+up to +28.0 ps after the top's mean at FF (run r48). Since release 1.1.1 the leg is chosen from the tree
+as built, in two steps.
+
+* The clock tree stage builds and times 37 candidate legs at both corners on the placement estimate:
+  none, or one to six SLVT buffers, BUFx6f but for the last, which is any of BUFx2, BUFx3, BUFx4f,
+  BUFx6f, BUFx8 and BUFx12f. The estimate reads each partition leg later than its routed delay, by a
+  fixed amount for each leg (9.8, -0.1, 18.6 and 5.5 ps for P0 to P3 in runs r48 and r49), which the
+  stage takes off. The candidate with the least worst offset at either corner wins (runs r51 and r55).
+* The estimate cannot see the neighbours of a routed leg, which moved P3's long wire by 7 ps and its
+  partition's mean by 12 ps from one layout to the next (run r51). The ECO stage therefore times the trunk
+  again on the sign-off extraction of the filled layout, one corner a session, and replaces the leg with
+  the candidate that the routed offsets favour, if that gains at least 2 ps (run r54). The partitions'
+  timing views put their register means 2 to 6 ps earlier than flat timing does (run r52), and the ECO
+  adds that shortfall.
+
+With the delay cells on the corner tile alone, no leg centred the partitions at both corners, because
+P0's leg came out 9 to 26 ps later than the others as the mean of both corners (runs r48, r49 and r51).
+P1, P2 and P3 therefore start with one BUFx6f SLVT at the root. On the layouts of release 1.1.1 the stage
+chose BUFx6f, BUFx6f and BUFx4f, and the ECO trimmed it to BUFx6f and BUFx2. Flat timing on the sign-off
+parasitics then puts the partitions -17.6 to -0.9 ps from the top's mean at SS and +3.8 to +17.1 ps at
+FF, with a spread of 37.2 ps at SS and 33.4 ps at FF (run r55). Every partition lies 17 to 21 ps later at
+FF than at SS, since its leg is mostly wire and the top's tree is mostly cells, and that gap, not the
+leg, sets the worst offset.
+
 Each partition has its own tree, built on M5 resistance from low-Vt buffers with a skew bound of 30 ps.
 The four SRAM clock pins are taken off the clock net before the tree is built and hung on leaf
 buffers of the register tree afterwards, so they are clocked with the registers rather than on a
@@ -409,8 +441,9 @@ together and takes later branches first, so that a link rarely lands on a later 
 Hold repair alone may use the kit's RVT hold buffers ``HB1xp67`` to ``HB4xp67``, and it keeps each path's
 setup slack at the level's floor (125 ps in the partition, 90 ps at the top, at the flow's own reading)
 where it can. The clock tree and global route stages repair to 10 ps on estimated wires. After fill, an
-ECO at the slow corner alone (top only) repairs setup to 85 ps, and a hold ECO at the fast corner alone
-repairs hold to 7 ps at each level. Both time one corner in both modes on wires extracted as sign-off
+ECO at the slow corner alone (top only) repairs setup to 85 ps and the nets over a slew, capacitance or
+fanout limit, and those nets alone (run r50), and a hold ECO at the fast corner alone repairs hold to 7
+ps at each level. Both time one corner in both modes on wires extracted as sign-off
 extracts them, since with both corners loaded and the router's own extraction the flow read the top's
 partition pins up to 21 ps better than sign-off (run r45). The margins are the release bars, +5 ps of
 hold and 20 ps under release 1.0's setup, with 2 and 5 ps for the difference and the ECO's own wires.

@@ -534,7 +534,8 @@ proc sram_latency_lines {srams} {
 # The walk of each clock is cut into the same chain lengths as before, and the chains keep their ports.
 
 # Find the scan flop or chain end that a net feeds, through buffers and inverters
-# A scan link may pass cells that repair put into it. The result is the SI pin's flop, or the chain's end:
+# A scan link may pass cells that repair put into it, clock inverters (CKINVDC) among them, which setup
+# repair put into a top link in release 1.1.1. The result is the SI pin's flop, or the chain's end:
 # its output buffer, or its scan_out port where repair took that buffer out. It is an error if the net
 # reaches none of these or more than one.
 proc scan_link_target {net} {
@@ -559,7 +560,7 @@ proc scan_link_target {net} {
         lappend found $inst
       } elseif {[string match scan_out_buffer_* [$inst getName]]} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out

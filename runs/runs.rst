@@ -296,3 +296,66 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - not judged
      - not run
      - 52,766 cells (ECO slew repair over the whole design); partition means -6.9 to +9.7 ps at SS
+   * - r50
+     - top, ECO limited to the nets over a limit, on r49's filled layout (scratch)
+     - ECO stage; 0 router, antenna and fill violations
+     - +110.8 (top, ECO's reading), func, SS
+     - 0
+     - not judged
+     - not judged
+     - not run
+     - 10 cells changed for 9 violations on 2 nets, against 4,173 over the whole design
+   * - r51
+     - top, corner tile leg chosen in the clock tree stage, on b783c32 (uncommitted)
+     - GDS; sign-off slack, electrical and clocks pass; flat timing 0 misses
+     - +104.4 (top), func, SS
+     - 0
+     - +12.4 (top), FF, both modes
+     - not judged
+     - not run
+     - 50,222 cells; partition means -24.4 to +3.8 ps at SS, -8.8 to +14.3 ps at FF; spread 49.8 ps
+   * - r52
+     - top, placement repair without noise cures (scratch clone)
+     - GDS; sign-off slack, electrical and clocks pass; flat timing 0 misses
+     - +98.2 (top), func, SS
+     - 0
+     - +9.5 (top), FF, both modes
+     - not judged
+     - not run
+     - 49,903 cells; spread 43.2 / 34.3 ps; partition views 2 to 6 ps early against flat timing
+   * - r53
+     - top, trials on the cell count (scratch)
+     - clock tree stage, or GDS
+     - +90.0 and +91.8 (top, ECO's reading), func, SS
+     - 0
+     - not judged
+     - not judged
+     - not run
+     - 50,149 and 49,973 cells; no trial under the bar of 49,800
+   * - r54
+     - top, corner tile leg trimmed in the ECO stage, on r51's layout (uncommitted)
+     - GDS; 0 router, antenna and fill violations
+     - not judged
+     - 0
+     - not judged
+     - not judged
+     - not run
+     - ECO's foresight after the trim: worst offset 18.1 ps (ECO's reading, before the view correction)
+   * - r55
+     - top, delay cells on the P1 to P3 legs, chosen and trimmed leg, at 1c9d376
+     - GDS; sign-off slack, electrical and clocks pass; flat timing 0 misses
+     - +97.0 (top), func, SS
+     - 0
+     - +9.8 (top), FF, both modes
+     - not judged
+     - not run
+     - 49,962 cells; partition means -17.6 to -0.9 ps at SS, +3.8 to +17.1 ps at FF; spread 37.2 / 33.4 ps
+   * - r56
+     - testbench, clocks declared at 0, on b783c32 (uncommitted); make bench-starts
+     - bench from four starts in two simulators; mutants at both levels
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 88 runs alike from every start; mutants 30 of 30 and 20 of 20 at both levels

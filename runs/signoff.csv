@@ -25,16 +25,16 @@ lfe_top,bench_move_full_load_cycles,2832
 lfe_top,bench_nexthop_write_mgmt_cycles,9
 lfe_top,bench_virus_lookups_per_cycle,3.967
 lfe_top,bench_virus_moves,4
-lfe_top,cell_area_um2,8337.53
+lfe_top,cell_area_um2,8337.51
 lfe_top,core_area_um2,120787
 lfe_top,die_area_um2,173765
 lfe_top,excepted_endpoints,23614
 lfe_top,exceptions,14
-lfe_top,hold_slack_ns,0.009196
-lfe_top,max_delays_ns,23.0349
+lfe_top,hold_slack_ns,0.009835
+lfe_top,max_delays_ns,23.0919
 lfe_top,period_ns,1.176
-lfe_top,power_mw,83.5463
-lfe_top,setup_slack_ns,0.092474
+lfe_top,power_mw,83.827
+lfe_top,setup_slack_ns,0.09701
 lfe_top,synth_cells,41754
 lfe_top,timed_endpoints,71442
-lfe_top,wire_length_um,610533
+lfe_top,wire_length_um,609039
