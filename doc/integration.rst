@@ -102,19 +102,19 @@ table of means below.
 Inside each partition, its registers are clocked after its clock pin by a mean of 180.1 ps at the slow
 corner, 135.2 ps at the typical corner and 110.4 ps at the fast corner, with spreads of 14.4, 12.8 and
 13.8 ps (the midpoints of early and late arrival, as the partition's timing views state them, run r47).
-In the final layouts (runs r46 and r47) a trunk from the ``core_clk`` pin feeds each partition's clock
-pin and the corner tile's own tree (Laburnum-LFE plan, Clock tree). Timed flat across
-the hierarchy on the sign-off parasitics of runs r47 and r48, with late arrivals, the registers of ``core_clk`` are clocked
-at these means:
+In the final layouts (runs r55 and r57) a trunk from the ``core_clk`` pin feeds each partition's clock
+pin and the corner tile's own tree (Laburnum-LFE plan, Clock tree). Timed flat across the hierarchy on
+the sign-off parasitics of run r57, with late arrivals, the registers of ``core_clk`` are clocked at
+these means:
 
 =========================  ==============================  ==============================
 Registers                  Slow corner                     Fast corner
 =========================  ==============================  ==============================
-The top's own (11,097)     335.5 ps                        203.2 ps
-Each partition (5,460)     345.2 to 359.7 ps (+9.7 to      219.5 to 231.2 ps (+16.3 to
-                           +24.2 ps from the top's)        +28.0 ps from the top's)
-Spread over all 32,937     56.8 ps                         51.3 ps
-``mgmt_clk`` (127)         72.4 ps, 1.9 ps spread          42.6 ps, 2.2 ps spread
+The top's own (11,097)     363.6 ps                        214.1 ps
+Each partition (5,460)     346.0 to 362.8 ps (-17.6 to     217.9 to 231.1 ps (+3.8 to
+                           -0.9 ps from the top's)         +17.1 ps from the top's)
+Spread over all 32,937     37.2 ps                         33.4 ps
+``mgmt_clk`` (127)         74.6 ps, 2.0 ps spread          43.8 ps, 2.4 ps spread
 =========================  ==============================  ==============================
 
 The requirements allow 100 ps across the hierarchy. The typical corner was not timed flat.
@@ -178,8 +178,8 @@ counted from the mean register clock arrival of the port's clock. Every port is 
 
 Every output comes from a register, and the handshake outputs (``key_ready``, ``res_valid``,
 ``ctl_ack``) are gated only by their domain's synchronized reset. On the final layout the top meets
-every budget with +92.5 ps of setup slack at the slow corner in functional mode and +9.2 ps of
-hold slack at the fast corner in both modes, and 22.7 ps of port skew at the slow corner (runs r47 and r48). These figures see the partitions through their timing views.
+every budget with +97.0 ps of setup slack at the slow corner in functional mode and +9.8 ps of
+hold slack at the fast corner in both modes, and 19.5 ps of port skew at the slow corner (run r57). These figures see the partitions through their timing views.
 
 Resets
 ------
@@ -212,9 +212,9 @@ Pin             Functional mode (``test_mode`` low)       Scan shift (``test_mod
                 period.
 ==============  ========================================  ================================================
 
-Timed flat across the hierarchy on the final layouts and the sign-off parasitics (runs r47 and r48), the reset
-pins' shift hold into their first synchronizer stage is +87.4 ps (``core_rst_n``) and +57.5 ps
-(``mgmt_rst_n``) at the slow corner, and +43.3 ps and +21.7 ps at the fast corner.
+Timed flat across the hierarchy on the final layouts and the sign-off parasitics (run r57), the reset
+pins' shift hold into their first synchronizer stage is +83.1 ps (``core_rst_n``) and +31.6 ps
+(``mgmt_rst_n``) at the slow corner, and +40.2 ps and +9.8 ps at the fast corner.
 
 Test
 ----
@@ -263,9 +263,9 @@ slow corner. It draws this power on the virus run at the typical corner:
 =============================================  ==============  ========
 Part                                           Power           Run
 =============================================  ==============  ========
-Each partition                                 15.50 mW        r47, r48
+Each partition                                 15.50 mW        r57
 Four next-hop SRAMs                            9.82 mW         r30
-One copy of the block, partitions included     84 mW           r47, r48
+One copy of the block, partitions included     84 mW           r57
 Two copies in the chip                         168 mW
 =============================================  ==============  ========
 

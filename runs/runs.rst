@@ -359,3 +359,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - --
      - --
      - 88 runs alike from every start; mutants 30 of 30 and 20 of 20 at both levels
+   * - r57
+     - both levels, 3143b1e, make signoff --record from a clean checkout
+     - GDS, SIGNOFF PASS at both levels, figures recorded; hand-off views stopped (scan tracer), mended in 9c6a784
+     - +137.7 (partition), +97.0 (top), func, SS
+     - 0
+     - +7.5 (partition), +9.8 (top), FF, both modes
+     - 0 (die and corner)
+     - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
+     - 18,164 and 49,962 cells; IR 0.345% and 1.482%; spread 37.2 / 33.4 ps
