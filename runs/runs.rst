@@ -368,3 +368,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0 (die and corner)
      - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
      - 18,164 and 49,962 cells; IR 0.345% and 1.482%; spread 37.2 / 33.4 ps
+   * - r58
+     - both levels, 9c6a784, release 1.1.1: make signoff --release from a clean checkout, layouts of r55 and r57
+     - GDS, SIGNOFF PASS at both levels under the release bars; hand-off and own checks pass
+     - +137.7 (partition), +97.0 (top), func, SS
+     - 0
+     - +7.5 (partition), +9.8 (top), FF, both modes
+     - 0 (die and corner)
+     - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
+     - as r57; mutants 30 of 30 and 20 of 20 at both levels
