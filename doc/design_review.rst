@@ -210,3 +210,102 @@ The review found three faults, which the plan now answers.
      - ``ir_sources.py`` judges each rail apart and takes it from the copy whose pins lie farthest
        from a crossing (VDD over P3, VSS over P0).
      - The partition's sign-off IR run (run r34)
+
+Review of the high-water change
+-------------------------------
+
+The change of release 1.2 (Laburnum-LFE interface, High-water marks, and Laburnum-LFE plan, Release 1.2:
+the high-water ECO) was reviewed before its RTL was written, on the requirements, the changed
+specification and the ECO plan alone. The bench run ``test=high_water`` holds the cases named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HW-1
+     - The outcomes were given against the core cycle in which a request executes, which the ports do
+       not show, so a write of a mark while credits return could not be checked from the ports.
+     - medium
+     - The specification bounds each outcome between ``ctl_req`` rising and ``ctl_ack`` rising.
+     - Cases ``hw_write_meets_credit`` and ``hw_read_meets_rise``
+   * - HW-2
+     - A peak between a read and the next write is lost, and a full bank stops every bank, which the
+       specification did not say.
+     - medium
+     - Both limits stated, with the read-then-write rule for back-to-back intervals.
+     - Case ``hw_restart_smaller``; case ``hw_all_banks`` under the virus traffic
+   * - HW-3
+     - A management reset after the core has executed a write drops its acknowledge, yet the mark has
+       restarted, against "leaves it as it is".
+     - medium
+     - The specification states that such a write has acted and that software writes again after a
+       management reset to get a known start.
+     - Case ``hw_mgmt_reset``
+   * - HW-4
+     - ``ID`` keeps its value, so software cannot tell the releases apart by it.
+     - medium
+     - ``ID`` is kept, so that the ECO leaves the management side alone. The specification gives the
+       probe (``STATUS`` bit 0 clear, then a read of ``HIGH_WATER[0]``).
+     - Case ``hw_address_edges``
+   * - HW-5
+     - Several credits of one bank taken at one edge raise the mark by their number, not by one; the
+       register table left out the one-cycle lag; the write data's role was open.
+     - low
+     - Wording fixed; the write data is ignored.
+     - Case ``hw_write_meets_credit``
+   * - HW-6
+     - The clock and ``scan_en`` rules named no domain, so a mark could have been clocked from a
+       ``mgmt_clk`` leaf.
+     - medium
+     - Only ungated ``core_clk`` leaves are taken, and the stage traces each new clock pin to the
+       ``core_clk`` port.
+     - The ECO stage's clock report; sign-off crossings of the ECO top
+   * - HW-7
+     - All new sinks on one or two leaves would move the clock of the release's registers there, on
+       paths that repair could not touch.
+     - medium
+     - At most eight new sinks a leaf; the stage reports each edited leaf's latency change, and a
+       release path so moved is opened for hold repair.
+     - The ECO stage's clock report; sign-off hold of the ECO top in both modes
+   * - HW-8
+     - The two scan rules conflicted, and greedy insertion would put every new flop into one chain.
+     - medium
+     - One rule: ahead of the nearest release scan flop whose chain has taken fewer than six.
+     - ``make scan-shift-top-high-water`` on every chain; the hold census of the ECO top
+   * - HW-9
+     - The ``eco_hw_`` prefix on every new cell would have renamed the new registers, which equivalence
+       and the scan files pair by name.
+     - medium
+     - New registers keep their synthesized names; only gates and nets take the prefix.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO top
+   * - HW-10
+     - A structural cone comparison flags registers whose logic synthesis only restructured.
+     - medium
+     - The expected changed registers are listed, the stage stops on any outside ``lfe_config``, and
+       sign-off equivalence proves the result.
+     - The ECO stage's cone report; sign-off ``equiv`` of the ECO top
+   * - HW-11
+     - A new cell whose pins go only to other new cells had no place under the placement rule.
+     - medium
+     - Placement in passes from the release's pins inward, then legalization of the new cells alone.
+     - The ECO stage's placement report; sign-off ``frozen`` of the ECO top
+   * - HW-12
+     - Taking the bank from the management side's address would make a new crossing.
+     - medium
+     - The bank comes from the core's registered copy of the address.
+     - Sign-off crossings of the ECO top
+   * - HW-13
+     - The plan named no sign-off or tests for the ECO.
+     - medium
+     - Sign-off and tests added to the plan.
+     - ``signoff/lfe_top_high_water.toml``; bench run ``test=high_water``
+   * - HW-14
+     - Only the DEF, netlist and GDS were written again, so the hand-off's timing views would be stale.
+     - medium
+     - The hand-off writes every view of the ECO top from its database.
+     - ``make handoff``

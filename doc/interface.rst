@@ -198,6 +198,11 @@ Address    Name             Kind  Reset        Content
 0x0016     DECISION_TIME    RO    0            cycle counter at the last registered move decision
 0x0017     BEAT_TIME        RO    0            cycle counter at the last key beat transfer
 0x0020+b   OCCUPANCY[b]     RO    0            bits 4:0: credits in use of bank ``b`` (0 to 15)
+0x0030+b   HIGH_WATER[b]    RW    0            bits 4:0: the highest ``OCCUPANCY[b]`` since the core
+                                               reset ended or since the last accepted write of this
+                                               register, one cycle behind; a write of any data
+                                               restarts the mark from the bank's occupancy (see
+                                               High-water marks)
 0x0100+e   DIRECTORY[e]     RW    0            entry ``e`` (0 to 63): bit 31 valid, bits 6:4 slot,
                                                bits 3:0 bank
 0x0200+s   SLOT[s]          RW    0            slot ``s = bank*8 + slot``: bits 1:0 state
@@ -316,6 +321,54 @@ decision waits while a move runs. Before a waiting decision starts, it is checke
 below ``threshold - margin`` with its chosen slot free, and the entry still valid in the source bank.
 Otherwise it is dropped.
 
+High-water marks
+~~~~~~~~~~~~~~~~
+
+Each bank has a high-water mark, ``HIGH_WATER[b]``, so that software can size a bank queue's burst
+tolerance from the bank's peak occupancy, which occasional reads of ``OCCUPANCY[b]`` miss. The mark is
+a register of the core: reads and writes fail while the core is in reset, the core reset alone clears it
+to 0, and a reset of the management domain alone leaves it as it is.
+
+The mark follows the occupancy one core cycle behind. At each rising edge of ``core_clk`` it takes the
+larger of its own value and ``OCCUPANCY[b]`` as it stood before that edge, so every occupancy that the
+bank has held for a cycle reaches the mark at the next edge. It never falls except by a write or the core
+reset. A burst that ended before the read, however long ago, is therefore seen at its peak: the mark keeps
+the highest occupancy of the burst until a write of the register or the core reset.
+
+A request to ``HIGH_WATER[b]`` acts in the core at one edge, the edge that ends the cycle in which the
+core executes it. That edge comes after ``ctl_req`` rises (after the request's synchronizer and decode
+cycles) and before ``ctl_ack`` rises. Its exact cycle depends on the phase of the two clocks, so at the
+ports the outcome is known within these bounds:
+
+* A read returns the mark as it stands before its edge. The answer is at least every occupancy that the
+  bank held since the mark last restarted and before ``ctl_req`` rose, and at most the highest occupancy
+  that it held since then and before ``ctl_ack`` rose. A rise at the read's own edge is not in the answer.
+* An accepted write restarts the mark at its edge from ``OCCUPANCY[b]`` as it stood before that edge. The
+  write data is ignored. Credits of the bank taken or returned at that same edge count from the next edge
+  on, as any other change does: credits taken raise the mark by their number one cycle later, and a
+  credit returned leaves the mark at the occupancy before the return, one above the new occupancy. A write
+  and a rise at the same edge therefore never lose the rise.
+* A write of ``HIGH_WATER[b]`` restarts bank ``b`` alone. The bank comes from the core's registered copy
+  of the request's address. Writes of other registers, reads, moves and the rebalancer leave every mark
+  as it is.
+
+A write that the core has executed before a management reset has restarted the mark, although the reset
+drops its acknowledge, and software cannot tell whether that happened. Write the register again after a
+management reset if you need a known start.
+
+What a mark cannot tell:
+
+* A peak between a read and the next restarting write is lost, since the write restarts from the
+  occupancy at its own edge. To measure back-to-back intervals, write the register and then read it, and
+  take the reads, not the writes, as the interval's ends.
+* A mark of ``QUEUE_DEPTH`` (24) means the bank ran out of credits at least once. A beat to a bank without
+  credits waits whole and ``key_ready`` falls, which stops every bank, so while one bank is full the other
+  banks' marks understate their demand.
+
+``ID`` is unchanged from the previous release. To find out whether a block has the marks, check that
+``STATUS`` bit 0 is clear and read ``HIGH_WATER[0]``: the read completes without ``ctl_err`` only in a
+block that has them.
+
 Copy and flip
 ~~~~~~~~~~~~~
 
@@ -412,6 +465,11 @@ Next-hop write and retirement                     Takes one retirement cycle, af
                                                   cycles. Lanes of a beat agree
 Beats to a bank without credits                   The beat waits whole and ``key_ready`` falls
 Control request during core reset                 Completes with ``ctl_err``
+Write of ``HIGH_WATER[b]`` at the edge at which   The mark restarts from the occupancy before
+a credit of bank ``b`` is taken or returned       the edge; the change reaches it one edge later
+                                                  (see High-water marks)
+Read of ``HIGH_WATER[b]`` in the cycle at whose   Returns the mark before the rise; a later read
+end the mark rises                                sees the rise
 ================================================  ==============================================
 
 Test

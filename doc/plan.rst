@@ -505,3 +505,109 @@ inside the L and clear of the notch) and ranks the origins by the farthest spot 
 each rail. Each rail keeps 13 to 21 bumps, and the farthest spot lies 65.8 to 120.6 um from a bump of its
 rail. The vertical arm keeps only two bump columns for 40% of origins (run r32). The top's sign-off runs
 at the worst origins of the sweep.
+
+Release 1.2: the high-water ECO
+-------------------------------
+
+Release 1.2 adds the ``HIGH_WATER[b]`` registers (Laburnum-LFE interface, High-water marks) to the
+routed top of release 1.1.1 as a functional ECO. The RTL, testbench, constraints and layout scripts of
+release 1.1.1 stay as they are, so that ``make`` still rebuilds its databases byte for byte. The change
+is a patch in ``eco/``, which make applies to a copy of the RTL and testbench under ``build/``, and a
+layout stage that edits a copy of the routed top.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+All of it lies in ``lfe_config`` on ``core_clk``, beside the ``OCCUPANCY`` read that it extends:
+
+* a decode register ``region_high_water`` for ``0x0030`` to ``0x003F``, registered in the decode cycle
+  from the core's registered copy of the request's address, as the other regions are;
+* sixteen 5-bit mark registers ``high_water[b]``, each loaded from ``occupancy[b]`` (the crossbar's credit
+  counter, a register) when an accepted write of its address executes, else with the larger of itself
+  and ``occupancy[b]``, and cleared by the core's synchronized reset as every core register is; the bank
+  of a write is bits 3:0 of the same registered address;
+* a 16-way read of the marks into the request's answer, as for ``OCCUPANCY``, and the region taken out of
+  the unmapped addresses, so its requests no longer fail.
+
+Each mark's next state is one 5-bit compare and two 2-way selects between registers, well inside a cycle
+at 850 MHz. No path through the new logic crosses a partition or a clock domain, and the management side
+is unchanged (``ID`` keeps its value).
+
+Cones
+~~~~~
+
+The ECO stage synthesizes the patched RTL with the release's synthesis script and settings. It then
+compares each register of the patched netlist with the release's synthesized netlist, by its RTL name,
+on the structure of its next-state cone (gates, their functions and their inputs, back to registers,
+ports and macro pins, with buffers and inverter pairs seen through). A register that is new, or whose
+cone differs, is a changed register. Only ``region_high_water``, the marks, the answer register
+``cross_rdata`` and the error register ``cross_error`` of ``lfe_config`` are expected. The stage stops if
+a register outside ``lfe_config``, a macro input or an output port changes, and lists every changed
+register in its report. A register whose cone differs only in structure is copied too: that costs cells
+but no function, since the sign-off's equivalence check then proves the whole netlist against the patched
+RTL.
+
+For each changed register the stage copies its cone from the patched netlist into the routed database,
+reusing an existing net wherever the database already computes the same structure of the same signals.
+New registers keep their synthesized names, so that equivalence and the scan files pair them by name,
+and every other new cell and net takes the prefix ``eco_hw_``. Gates of the old cones that then drive
+nothing are removed, and only those.
+
+Placement
+~~~~~~~~~
+
+Every cell of the release stays where it is and is locked. Filler cells are removed first and put back
+after routing. New cells are placed in passes from the release's pins inward: a pass places each new
+cell that has a placed neighbour at the centre of its placed neighbours' pins, and the passes repeat
+until every new cell is placed. Detailed placement then legalizes the new cells alone into the nearest
+free sites, and the stage reports the largest move.
+
+Clock
+~~~~~
+
+The new registers are clocked by ``core_clk`` without a gate, as the marks update every cycle. Each is
+connected to a leaf net of the existing tree that clocks ungated ``core_clk`` registers of the top: the
+nearest such leaf driver that has taken fewer than eight new sinks, so the new load spreads over several
+leaves. The stage then checks that every new register's clock pin traces back to the ``core_clk`` port
+without a gate, and reports each edited leaf's sink count, capacitance and slew and the change in clock
+latency of the release's registers on it. No clock buffer is added unless that report shows a limit
+broken. A leaf that gains sinks is rerouted whole, with the clock's routing rule kept on its net. The
+trunk, its legs and the partitions' clock pins are not touched.
+
+Scan
+~~~~
+
+The new registers become scan flip-flops of the release's kind (the kit's scan twin, with an inverting
+output), with ``SE`` on the ``scan_en`` net of the flip-flop that they go ahead of. In name order, each
+goes just ahead of the nearest release scan flip-flop on ``core_clk`` whose chain has taken fewer than six
+new ones: it takes that flip-flop's ``SI`` net, and that flip-flop's ``SI`` takes its output. The 81 new
+flip-flops thus spread over the top parts of the sixteen ``core_clk`` chains, at most six to a chain.
+The chain count, the scan ports and the chains' domains stay as they are. Each chain's length and
+inversion follow from the netlist, and the hand-off's scan chain files are written again from it.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Every cell and net of the release is held with ``dont_touch`` while setup and hold are repaired in both
+modes at the slow and fast corners, so only the new cells and the nets that the edit made or changed can
+be sized or buffered. A release path whose clock latency the edit moved is released for hold repair if
+its slack falls under the target. Repair runs on the placed edit before routing. Only the nets whose pins
+changed are rerouted: their wires are destroyed, global routing runs incrementally, and detailed routing
+follows. The stage then fills, connects the supplies and writes the DEF, netlist and GDS, and the
+hand-off views are written again from that database. The stage reports the cells added, removed,
+resized and moved, and the nets rerouted, against the release's database.
+
+Sign-off and tests
+~~~~~~~~~~~~~~~~~~
+
+The ECO top has a sign-off configuration of its own, ``signoff/lfe_top_high_water.toml``, with the top's
+limits, a ``[frozen]`` table against release 1.1.1's top and the ECO's own targets: setup at SS in the
+functional mode of at least +85 ps, hold at FF of at least +5 ps in both modes, and the release's bars
+for clock spread, partition means, IR drop, port budgets and skew, SLVT share, channels and the inside
+corner. It runs every check of the top (both modes at both corners on extracted parasitics, equivalence
+with the patched RTL's netlist and with the patched RTL, crossings, IR drop under the virus run, DRC and
+LVS) and the patched testbench with its mutants and coverage. The testbench gains cases for the marks:
+a burst and a read after it drains, a restart and a smaller second burst, every bank under the virus
+run's traffic, writes and reads meeting credit changes, each reset alone in mid-traffic with a read in
+the first cycle after it ends, and the addresses around the region (``0x002F``, ``0x0030``, ``0x003F``,
+``0x0040``).
