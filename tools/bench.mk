@@ -4,6 +4,7 @@
 # Every run gets the core period last, as the sign-off does.
 BUILD ?= build
 BENCH_DIR ?= $(BUILD)/bench
+BENCH_DESIGN ?= designs/lfe_top.json
 BENCH_TESTS ?= workload virus latency remap control ordering move nexthop reset random model_cases
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= +period_ns=1.176
@@ -19,7 +20,8 @@ BENCH_RTL_FROM_JSON = $(shell python3 -c '$(BENCH_JSON_FILES)' designs/lfe_top.j
 BENCH_RTL ?= $(if $(wildcard designs/lfe_top.json),$(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(BENCH_RTL_FROM_JSON)),\
   $(wildcard $(BENCH_RTL_DIR)/lfe_pkg.sv) $(filter-out %/lfe_pkg.sv,$(wildcard $(BENCH_RTL_DIR)/*.sv)))
 BENCH_MODELS ?= $(wildcard $(BENCH_SIM_DIR)/*.v)
-BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/lfe_model.sv tb/lfe_tb.sv
+BENCH_TB_DIR ?= tb
+BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB_DIR)/lfe_model.sv $(BENCH_TB_DIR)/lfe_tb.sv
 
 # Kit cells that the RTL names (clock gates, reset gating), read as libraries
 BENCH_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -96,7 +98,7 @@ BENCH_START_SEEDS ?= 11 12
 BENCH_STARTS_POPPY = $(BENCH_POPPY) sim -f $(BENCH_DIR)/files.f --top lfe_tb --seed $(BENCH_SEED) --timescale 1ns/1ps \
   --threads 1 --build-threads 1 --cache $(BENCH_STARTS_DIR)/poppy/{label}/cache --two-state-fast \
   --two-state-module lfe_tb {start} {plusargs}
-BENCH_STARTS = python3 scripts/bench_starts.py --design designs/lfe_top.json --last $(BENCH_PERIOD) \
+BENCH_STARTS = python3 scripts/bench_starts.py --design $(BENCH_DESIGN) --last $(BENCH_PERIOD) \
   --jobs $(BENCH_THREADS) --out $(BENCH_STARTS_DIR) \
   --simulator 'verilator=$(BENCH_DIR)/verilator/lfe_tb {start} {plusargs}' \
   --start verilator:zeros=+verilator+rand+reset+0 --start verilator:ones=+verilator+rand+reset+1 \
