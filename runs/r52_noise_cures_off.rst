@@ -11,8 +11,8 @@ port buffer off ``scan_in[0]``, which the stitch reads to find the chain's entry
 Change
 ------
 
-``flow/top/8_detail_place.tcl`` sets ``set_signoff_parts -noise_cures 0`` before its repairs, and the
-database keeps the setting for every later stage. Global placement is unchanged.
+``flow/top/8_detail_place.tcl`` turns the router's noise cures off before its repairs (the setting now
+stands in ``tools/top_placement.tcl``), and the database keeps it for every later stage. Global placement is unchanged.
 
 Run
 ---

@@ -6,10 +6,8 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-$max_routing_layer $layer_adjustment
 
-# No noise cures
-# Repairs otherwise buffer nets into and over the partitions for edges that neighbours may throw, which
-# no limit of the sign-off asks for. The setting is kept in the database for every later stage.
-set_signoff_parts -noise_cures 0
+# Take the router's own placement settings
+source tools/top_placement.tcl
 
 # Buffer the ports
 estimate_parasitics -placement

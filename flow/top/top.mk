@@ -22,7 +22,7 @@ $(TOP)/5_scan_swap.stamp: $(TOP)/4_power_grid.odb
 place-top: $(TOP)/8_detail_place.odb
 $(TOP)/6_global_place.stamp: $(TOP)/5_scan_swap.odb
 $(TOP)/7_scan_stitch.stamp: $(TOP)/6_global_place.odb
-$(TOP)/8_detail_place.stamp: $(TOP)/7_scan_stitch.odb
+$(TOP)/8_detail_place.stamp: $(TOP)/7_scan_stitch.odb tools/top_placement.tcl
 
 # Time the placed top in scan shift
 shift-top: $(TOP)/8_detail_place.odb
