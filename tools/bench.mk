@@ -121,7 +121,9 @@ bench-clean:
 RESET_X_DIR ?= $(BUILD)/verif_reset_x
 RESET_X_SIM = $(BENCH_POPPY) sim -f {files} --top {top} --seed $(BENCH_SEED) --timescale 1ns/1ps \
   --threads 1 --build-threads $(BENCH_THREADS) --cache $(RESET_X_DIR)/cache
-RESET_X = python3 scripts/reset_x_sim.py --design designs/lfe_top.json --bench tb/lfe_reset_x_tb.sv \
+RESET_X_DESIGN ?= designs/lfe_top.json
+RESET_X_BENCH ?= tb/lfe_reset_x_tb.sv
+RESET_X = python3 scripts/reset_x_sim.py --design $(RESET_X_DESIGN) --bench $(RESET_X_BENCH) \
   $(foreach model,$(BENCH_MODELS),--model $(model)) $(foreach library,$(BENCH_CELL_LIBS),--library $(library)) \
   --simulator '$(RESET_X_SIM)'
 
