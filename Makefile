@@ -13,6 +13,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # Each level's config.mk gives its sources and settings, which the tool rules need when they are read.
 include flow/partition/config.mk
 include flow/top/config.mk
+include flow/eco/config.mk
 include tools/tools.mk
 
 .PHONY: all synth-partition floorplan-partition place-partition clock-tree-partition global-route-partition \
@@ -160,6 +161,7 @@ clean-partition:
 # Top level
 # flow/top/top.mk adds the top's targets (synth-top, floorplan-top, place-top, route-top and the checks).
 include flow/top/top.mk
+include flow/eco/eco.mk
 include scripts/checks.mk
 include flow/top/power.mk
 
@@ -168,17 +170,20 @@ include flow/top/power.mk
 include tools/bench.mk
 
 # Everything that CI runs
-# The sign-off command judges the bench, its coverage and its mutants on the RTL at each level, then the
+# The sign-off command judges the bench, its coverage and its mutants on the RTL at each level, and the
+# patched bench on the ECO's patched RTL (its coverage and mutants run in make signoff), then the
 # partition goes through placement with its checks and the top's constraints are held to the early rules
 # on its netlist. The own checks' bad inputs run too.
 .PHONY: ci ci-function ci-early-top ci-cases
 ci: ci-function flow-partition ci-early-top ci-cases check-top-cases check-bump-sources-cases check-ir-sources-cases
 
-ci-function:
+ci-function: eco-sources
 	signoff run signoff/lfe_partition.toml --only $(CI_CHECKS) -j $(THREADS)
 	signoff run signoff/lfe_top.toml --only $(CI_CHECKS) -j $(THREADS)
+	signoff run signoff/lfe_top_high_water.toml --only $(CI_ECO_CHECKS) -j $(THREADS)
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO_CHECKS ?= lock,design,bench
 
 ci-cases: check-slvt-cases check-cell-count-cases check-utilization-cases check-flat-timing-cases \
   check-ir-maps-cases check-bus-routes-cases
@@ -193,8 +198,8 @@ ci-early-top: views-placed-partition
 # The views are then read back: the top's LEF and GDS against the notch, and each timing view, netlist,
 # SPEF and SDC in a timing run of its corner. The checks' bad inputs run too.
 .PHONY: handoff signoff
-handoff: views-partition views-top
-	$(MAKE) check-notch check-notch-cases check-views check-views-cases
+handoff: views-partition views-top views-eco
+	$(MAKE) check-notch check-notch-cases check-views check-views-cases check-views-eco check-notch-eco check-lef-eco
 
 # Picture of the top from its merged GDS, for the README
 # The picture draws the outline, the partitions, the SRAMs and the area of the standard cells, and no
@@ -217,12 +222,14 @@ picture-top: $(PICTURE_LAYOUT).gds
 SIGNOFF_FLAGS ?=
 SIGNOFF_SPEF := $(foreach level,top partition,$(foreach corner,slow:SS fast:FF,\
   $(level):$(word 1,$(subst :, ,$(corner)))=$(BUILD)/signoff/lfe_$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef))
-signoff: gds-partition gds-top
+signoff: gds-partition gds-top gds-eco
 	@failed=""; \
 	signoff run signoff/lfe_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_partition \
 	  || failed="$$failed sign-off:lfe_partition"; \
 	signoff run signoff/lfe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_top \
 	  || failed="$$failed sign-off:lfe_top"; \
+	signoff run signoff/lfe_top_high_water.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_top_high_water \
+	  || failed="$$failed sign-off:lfe_top_high_water"; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	for check in check-slvt check-cell-count check-utilization check-ir-maps check-top check-bus-routes; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; done; \
@@ -232,5 +239,6 @@ signoff: gds-partition gds-top
 	for check in reset-x bench-starts scan-shift-partition scan-shift-top; do \
 	  $(MAKE) -f tools/bench.mk $$check SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) checks-eco || failed="$$failed checks-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

@@ -1,6 +1,7 @@
 # Floorplan picture from the top GDS
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -15,6 +16,8 @@ parser.add_argument("--lef", nargs="+", required=True, help="the SRAM abstracts,
 parser.add_argument("--partition", default="lfe_partition")
 parser.add_argument("--out", required=True, help="PNG to write")
 parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+parser.add_argument("--mark", action="append", default=[], help="a pattern of top instances to mark, such as ECO cells")
+parser.add_argument("--mark-out", help="a second PNG, of the marked cells' surroundings")
 args = parser.parse_args()
 
 for path in [args.gds, args.def_file] + args.lef:
@@ -34,10 +37,12 @@ for path in args.lef:
             sram_size[macro] = (float(words[1]), float(words[3]))
 print(f"picture: SRAM sizes {sram_size}")
 
-# Read the partition instance names and origins
+# Read the partition instance names and origins, and the places of the cells to mark
 partition_names = {}
+marked = []
 units = 1000
 pattern = re.compile(rf"^\s*-\s+(\S+)\s+{args.partition}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+placed_cell = re.compile(r"^\s*-\s+(\S+)\s+\S+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 with open(args.def_file) as handle:
     for line in handle:
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -45,9 +50,15 @@ with open(args.def_file) as handle:
         match = pattern.match(line)
         if match:
             partition_names[(round(int(match[2]) / units, 3), round(int(match[3]) / units, 3))] = match[1]
+        match = placed_cell.match(line) if args.mark else None
+        if match and any(fnmatch.fnmatchcase(match[1].replace("\\", ""), mark) for mark in args.mark):
+            marked.append((int(match[2]) / units, int(match[3]) / units))
         if line.startswith("END COMPONENTS"):
             break
-print(f"picture: {len(partition_names)} partitions in the DEF")
+print(f"picture: {len(partition_names)} partitions in the DEF, {len(marked)} cells to mark")
+if args.mark and not marked:
+    print(f"MISS picture: no cell of the DEF matches {args.mark}")
+    sys.exit(1)
 
 # Load the GDS
 layout = db.Layout()
@@ -89,13 +100,15 @@ print(f"picture: {partition_srams.count()} SRAMs in a partition, {top_srams.coun
 picture = db.Layout()
 picture.dbu = layout.dbu
 canvas = picture.create_cell("picture")
-names = ["die", "top_cells", "partition", "partition_cells", "partition_srams", "top_srams", "labels", "outline"]
+names = ["die", "top_cells", "partition", "partition_cells", "partition_srams", "top_srams", "labels", "outline", "marked"]
 layers = {name: picture.layer(number, 0) for number, name in enumerate(names, 1)}
 outline = db.Region(top.shapes(boundary))
 canvas.shapes(layers["die"]).insert(outline)
 canvas.shapes(layers["outline"]).insert(outline)
 canvas.shapes(layers["top_cells"]).insert(top_cells)
 canvas.shapes(layers["top_srams"]).insert(top_srams)
+for x, y in marked:
+    canvas.shapes(layers["marked"]).insert(db.DBox(x - 1.0, y - 1.0, x + 1.5, y + 1.5))
 label_size = partition_box.height() * layout.dbu * 0.22
 for inst in top.each_inst():
     if inst.cell.name != args.partition:
@@ -127,7 +140,7 @@ view.set_config("cell-box-visible", "false")
 colours = {"die": ("#e4e4e4", "#e4e4e4", 0), "outline": (None, "#303030", 2), "top_cells": ("#f3c98b", "#f3c98b", 0),
            "partition": ("#dce8f7", "#1f4e8c", 2), "partition_cells": ("#9dbbe3", "#9dbbe3", 0),
            "partition_srams": ("#1f4e8c", "#ffffff", 1), "top_srams": ("#b5561a", "#ffffff", 1),
-           "labels": ("#10264a", "#10264a", 0)}
+           "labels": ("#10264a", "#10264a", 0), "marked": ("#d01010", "#d01010", 0)}
 view.clear_layers()
 for number, name in enumerate(names, 1):
     fill, frame, width = colours[name]
@@ -148,3 +161,15 @@ view.zoom_box(box)
 height = round(args.width * box.height() / box.width())
 view.save_image_with_options(args.out, args.width, height, 0, 2, 0, box, False)
 print(f"picture: {args.out}, {args.width} x {height} px, {box.width():.1f} x {box.height():.1f} um")
+
+# Draw the marked cells' surroundings
+if args.mark_out:
+    marks = db.DBox()
+    for x, y in marked:
+        marks += db.DPoint(x, y)
+    box = marks.enlarged(max(10.0, marks.width() * 0.3), max(10.0, marks.height() * 0.3))
+    height = round(args.width * box.height() / box.width())
+    view.zoom_box(box)
+    view.save_image_with_options(args.mark_out, args.width, height, 0, 2, 0, box, False)
+    print(f"picture: {args.mark_out}, {args.width} x {height} px, {box.width():.1f} x {box.height():.1f} um around "
+          f"{len(marked)} marked cells")

@@ -46,9 +46,10 @@ ir-origins-top:
 	  other=$$([ $$3 = VDD ] && echo VSS || echo VDD); \
 	  $(BUMP_SOURCES) --def $(BUMP_SOURCES_DEF) --origin $$1 $$2 --nets $$3 $$other > $$dir/sources.toml \
 	    2> $$dir/sources.log || { cat $$dir/sources.toml; exit 1; }; \
-	  python3 flow/top/ir_config.py --config signoff/lfe_top.toml --sources $$dir/sources.toml \
-	    --out $$dir/lfe_top.toml || exit 1; \
-	  sed -i 's|^def = .*|def = "$(IR_DEF)"|' $$dir/lfe_top.toml; \
+	  python3 flow/top/ir_config.py --config signoff/lfe_top.common.toml --sources $$dir/sources.toml \
+	    --out $$dir/lfe_top.common.toml || exit 1; \
+	  sed -e 's|^def = .*|def = "$(IR_DEF)"|' -e "s|signoff/lfe_top.common.toml|$$dir/lfe_top.common.toml|" \
+	    signoff/lfe_top.toml > $$dir/lfe_top.toml; \
 	  ( signoff run $$dir/lfe_top.toml --only power,ir -j $(IR_THREADS) -v --out $$dir/signoff \
 	    > $$dir/signoff.log 2>&1; echo "exit $$?" >> $$dir/signoff.log ) & \
 	done; wait

@@ -1,0 +1,158 @@
+# High-water ECO targets
+
+.PHONY: eco-sources synth-eco cones-eco final-eco gds-eco flow-eco clean-eco
+
+# Copy and patch the release's RTL and testbench
+eco-sources: $(ECO_SOURCES)/done
+$(ECO_SOURCES).stamp: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES)
+$(ECO_SOURCES)/done: $(ECO_SOURCES).stamp
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	@echo "eco: sources patched with $(ECO_PATCHES)"
+	@touch $@
+$(lfe_top_high_water_RTL) $(ECO_SOURCES)/tb/lfe_tb.sv $(ECO_SOURCES)/tb/lfe_model.sv: $(ECO_SOURCES)/done ;
+
+# Synthesize the patched top with the release's script and settings
+synth-eco: $(ECO)/synth/lfe_top.v
+$(ECO)/synth/lfe_top.stamp: $(lfe_top_high_water_RTL) $(lfe_top_SDC) $(lfe_top_MACRO_LIBS) $(SYNTH_SCRIPTS_lfe_top)
+
+# Compare the patched netlist with the release's routed top and list the edits
+# Only lfe_config's registers may change, and the scan outputs, which layout rewires, are left out.
+ECO_CONES := python3 scripts/eco_cones.py --patched $(ECO)/synth/lfe_top.v --layout $(TOP)/final/lfe_top.v \
+  --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --lef $(TOP_PARTITION_VIEWS)/lfe_partition.lef \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --scan-twins "DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2" \
+  --expect 'u_config.*' --ignore-port 'scan_out*' --jobs $(THREADS)
+cones-eco: $(ECO)/cones/edits.tsv
+$(ECO)/cones.stamp: $(ECO)/synth/lfe_top.v $(TOP)/final/lfe_top.v scripts/eco_cones.py
+$(ECO)/cones/edits.tsv: $(ECO)/cones.stamp
+	@mkdir -p $(@D)
+	$(ECO_CONES) --edits $@.new --report $(@D)/report.txt > $(@D)/cones.log 2>&1 || { tail -n 20 $(@D)/cones.log; exit 1; }
+	@grep "^eco cones: " $(@D)/cones.log
+	mv $@.new $@
+
+# Edit, route and repair the release's top
+final-eco: $(ECO)/4_hold_eco.odb
+$(ECO)/1_import.stamp: $(TOP)/final/lfe_top.odb $(ECO)/cones/edits.tsv
+$(ECO)/2_route.stamp: $(ECO)/1_import.odb
+$(ECO)/3_setup_eco.stamp: $(ECO)/2_route.odb flow/signoff_corner.tcl
+$(ECO)/4_hold_eco.stamp: $(ECO)/3_setup_eco.odb flow/signoff_corner.tcl
+$(foreach stage,$(lfe_top_high_water_STAGES),\
+  $(eval $(ECO)/$(stage).stamp: $(lfe_top_high_water_FLOW)/$(stage).tcl $(lfe_top_high_water_SETTINGS)))
+$(ECO)/final/lfe_top.odb $(ECO)/final/lfe_top.def $(ECO)/final/lfe_top.v: $(ECO)/4_hold_eco.odb ;
+
+# Stream the ECO top to GDS as the release's top is streamed
+gds-eco: $(ECO)/final/lfe_top.gds
+$(ECO)/gds.stamp: $(ECO)/final/lfe_top.def flow/stream_gds.py flow/top/config.mk
+$(ECO)/final/lfe_top.gds: $(ECO)/gds.stamp $(lfe_top_GDS_CELLS)
+	@mkdir -p $(ECO)/logs
+	python3 flow/stream_gds.py --def $(ECO)/final/lfe_top.def --lyt $(lfe_top_GDS_LYT) \
+	  $(foreach lef,$(lfe_top_GDS_LEFS),--lef $(lef)) $(foreach gds,$(lfe_top_GDS_CELLS),--gds $(gds)) \
+	  $(foreach box,$(lfe_top_BLACK_BOXES),--black-box $(box)) --pin-datatype $(lfe_top_GDS_PIN_DATATYPE) \
+	  --metal-datatype 0 $(foreach via,$(lfe_top_GDS_VIA_LAYERS),--via-layer $(via)) $(lfe_top_GDS_OPTIONS) \
+	  --out $@ > $(ECO)/logs/gds.log 2>&1 || { rm -f $@; tail -n 20 $(ECO)/logs/gds.log; exit 1; }
+	@grep "^stream: " $(ECO)/logs/gds.log
+
+flow-eco: gds-eco
+
+clean-eco:
+	rm -rf $(ECO)
+
+# Views of the ECO top for chip integration, written as the release top's
+lfe_top_high_water_VIEWS := abstract slow typical fast
+lfe_top_high_water_MODE_VIEWS := $(VIEW_MODES)
+ECO_HANDOFF_VIEWS := $(ECO)/views/lfe_top.lef $(ECO)/views/lfe_top.v $(ECO)/views/lfe_top_scan_chains.txt \
+  $(foreach mode,$(VIEW_MODES),$(ECO)/views/lfe_top_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/lfe_top_$(corner).lib $(ECO)/views/lfe_top_$(corner).spef)
+views-eco: $(ECO)/views/views.done $(ECO)/views/lfe_top.gds
+$(ECO)/views.stamp: $(ECO)/final/lfe_top.odb flow/eco/views.tcl $(lfe_top_FLOW)/views.tcl $(lfe_top_SETTINGS) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_PARTITION_VIEWS)/lfe_partition_$(corner).lib)
+$(ECO_HANDOFF_VIEWS): $(ECO)/views/views.done ;
+$(ECO)/views/lfe_top.gds: $(ECO)/final/lfe_top.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Read the ECO top's views back, hold its abstract to the notch, and compare it with the release's
+# The chip places the ECO top in the release's place, so its LEF must equal the release's but for the
+# generator's line.
+ECO_VIEW_READS := $(foreach corner,$(VIEW_CORNERS),netlist:$(corner):func liberty:$(corner):func) \
+  $(foreach corner,slow fast,netlist:$(corner):shift)
+CHECK_NOTCH_ECO = python3 scripts/check_notch.py --def $(ECO)/final/lfe_top.def --lef $(ECO)/views/lfe_top.lef \
+  --gds $(ECO)/views/lfe_top.gds --tech-lef $(HANDOFF_TECH_LEF)
+.PHONY: views-eco check-views-eco check-notch-eco check-lef-eco handoff-eco
+check-views-eco:
+	@mkdir -p $(CHECKS_DIR)/views_eco
+	@for item in $(ECO_VIEW_READS); do \
+	  set -- $$(echo $$item | tr ':' ' '); \
+	  name=lfe_top_high_water_$$1_$$2_$$3; \
+	  log=$(CHECKS_DIR)/views_eco/$$name.log; \
+	  $(call read_views,lfe_top,$$1,$$2,$$3,$(ECO)/views,$(CHECKS_DIR)/views_eco/$$name.rpt) > $$log 2>&1 \
+	    || { tail -n 20 $$log; echo "MISS views: $$name did not read or time"; exit 1; }; \
+	  grep "^read: " $$log; \
+	done
+check-notch-eco:
+	$(CHECK_NOTCH_ECO) --work $(CHECKS_DIR)/notch_eco
+check-lef-eco:
+	@mkdir -p $(CHECKS_DIR)
+	@grep -v "generated-by" $(TOP)/views/lfe_top.lef > $(CHECKS_DIR)/lef_release.lef
+	@grep -v "generated-by" $(ECO)/views/lfe_top.lef > $(CHECKS_DIR)/lef_eco.lef
+	@if ! cmp -s $(CHECKS_DIR)/lef_release.lef $(CHECKS_DIR)/lef_eco.lef; then \
+	  diff $(CHECKS_DIR)/lef_release.lef $(CHECKS_DIR)/lef_eco.lef | head -n 20; \
+	  echo "MISS lef: the ECO top's abstract differs from the release top's"; exit 1; fi
+	@echo "lef: the ECO top's abstract equals the release top's, $$(wc -l < $(CHECKS_DIR)/lef_eco.lef) lines"
+handoff-eco: views-eco views-top
+	$(MAKE) check-views-eco check-notch-eco check-lef-eco
+
+# Own checks of the ECO top, on its final layout and its sign-off run
+# Each runs even when an earlier one fails, and the target names those that failed.
+ECO_SIGNOFF := $(BUILD)/signoff/lfe_top_high_water
+ECO_CHECKS := $(BUILD)/checks_eco
+# The ECO adds no hold repair cell, so the census finds the release top's 639 (run r57).
+ECO_HOLD_CELLS := 639
+ECO_FLAT_SPEF := top:slow=$(ECO_SIGNOFF)/parasitics/SS.spef top:fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
+  partition:slow=$(BUILD)/signoff/lfe_partition/parasitics/SS.spef partition:fast=$(BUILD)/signoff/lfe_partition/parasitics/FF.spef
+.PHONY: checks-eco eco-figures
+checks-eco:
+	@failed=""; \
+	$(MAKE) eco-figures || failed="$$failed eco-figures"; \
+	$(MAKE) eco-figures-cases || failed="$$failed eco-figures-cases"; \
+	$(MAKE) check-slvt CHECK_TOP_DEF=$(ECO)/final/lfe_top.def || failed="$$failed check-slvt"; \
+	$(MAKE) check-flat-timing FLAT_TOP_NETLIST=$(ECO)/final/lfe_top.v FLAT_SPEF="$(ECO_FLAT_SPEF)" \
+	  CHECKS_DIR=$(ECO_CHECKS) || failed="$$failed check-flat-timing"; \
+	$(MAKE) check-bus-routes BUS_ROUTES_DEF=$(ECO)/final/lfe_top.def BUS_ROUTES_GUIDE= \
+	  || failed="$$failed check-bus-routes(routed)"; \
+	$(MAKE) check-ir-maps IR_TOP_RUN=$(ECO_SIGNOFF) CHECKS_DIR=$(ECO_CHECKS) || failed="$$failed check-ir-maps"; \
+	$(MAKE) hold-census-top HOLD_CENSUS_ODB=$(ECO_SIGNOFF)/layout/final.odb \
+	  HOLD_CENSUS_SPEF=$(ECO_SIGNOFF)/parasitics/FF.spef HOLD_CENSUS_DIR=$(ECO_CHECKS)/hold_census \
+	  HOLD_CENSUS_CELLS_lfe_top=$(ECO_HOLD_CELLS) \
+	  || failed="$$failed hold-census"; \
+	$(MAKE) -f tools/bench.mk scan-shift-top SCAN_TOP_NETLIST=$(ECO)/final/lfe_top.v \
+	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v SCAN_DIR=$(BUILD)/verif_scan_eco || failed="$$failed scan-shift-top"; \
+	$(MAKE) -f tools/bench.mk reset-x RESET_X_DESIGN=designs/lfe_top_high_water.json \
+	  RESET_X_BENCH=$(ECO_SOURCES)/tb/lfe_reset_x_tb.sv RESET_X_DIR=$(BUILD)/verif_reset_x_eco || failed="$$failed reset-x"; \
+	$(MAKE) -f tools/bench.mk bench-starts BENCH_RTL_DIR=$(ECO_SOURCES)/rtl BENCH_TB_DIR=$(ECO_SOURCES)/tb \
+	  BENCH_DESIGN=designs/lfe_top_high_water.json BENCH_DIR=$(BUILD)/bench_eco || failed="$$failed bench-starts"; \
+	if [ -n "$$failed" ]; then echo "checks-eco: FAILED:$$failed"; exit 1; fi; \
+	echo "checks-eco: every check passed"
+
+# Figures of the edit against the release top, from the ECO stages' reports
+eco-figures: $(ECO)/final/lfe_top.def
+	$(ECO_FIGURES) --eco $(ECO) --release-def $(TOP)/final/lfe_top.def \
+	  --release-synth $(TOP)/synth/reports/summary.txt --eco-synth $(ECO)/synth/reports/summary.txt \
+	  --out $(ECO_CHECKS)/eco_figures.txt
+
+# Run the figures on bad inputs, which they must fail
+.PHONY: eco-figures-cases
+ECO_FIGURES := python3 scripts/eco_figures.py
+eco-figures-cases:
+	$(call check_cases,eco_figures,$(ECO_FIGURES))
+
+# Pictures of the ECO top, with its new cells marked, whole and around the new cells
+.PHONY: picture-eco
+picture-eco: $(ECO)/final/lfe_top.gds
+	@mkdir -p $(BUILD)/pictures
+	python3 scripts/gds_picture.py --gds $(ECO)/final/lfe_top.gds --def $(ECO)/final/lfe_top.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  --mark 'eco_hw_*' --mark 'u_config.high_water*' --mark 'u_config.region_high_water*' \
+	  --out $(BUILD)/pictures/lfe_top_high_water.png --mark-out $(BUILD)/pictures/lfe_top_high_water_cells.png --width 800
