@@ -199,7 +199,7 @@ ci-early-top: views-placed-partition
 # SPEF and SDC in a timing run of its corner. The checks' bad inputs run too.
 .PHONY: handoff signoff
 handoff: views-partition views-top views-eco
-	$(MAKE) check-notch check-notch-cases check-views check-views-cases check-views-eco check-notch-eco check-lef-eco
+	$(MAKE) check-notch check-notch-cases check-views check-views-cases check-views-eco check-notch-eco check-lef-eco check-lef-eco-cases
 
 # Picture of the top from its merged GDS, for the README
 # The picture draws the outline, the partitions, the SRAMs and the area of the standard cells, and no

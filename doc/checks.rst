@@ -28,7 +28,19 @@ Bump origin sweep       ``bump-sweep-top``              ``bump_sweep_*.case``   
 Partition IR sources    ``ir-sources-partition``        ``ir_sources_*.case``        ir_sources.py
 Hold repair census      ``hold-census-top``,            a missing SPEF, made by      hold_census.tcl and
                         ``hold-census-partition``       the target                   hold_census.py
+ECO figures             ``eco-figures``                 ``eco_figures_*.case``       eco_figures.py
+ECO views               ``check-lef-eco``,              none                         the rules in
+                        ``check-views-eco``,                                         flow/eco/eco.mk
+                        ``check-notch-eco``
 ======================  ==============================  ===========================  =====================
+
+``make checks-eco`` runs the checks of the ECO top of release 1.2 on its final layout and its sign-off
+run: the ECO figures, SLVT, flat timing and skew, the routed buses, the IR maps, the hold census, the scan
+shift simulation, the four-state reset check and the bench from four start states on the patched RTL.
+The ECO figures compare the ECO's final DEF with the release top's: cells added, removed, resized and
+moved, and release nets rerouted. They fail when more cells are added than 1.5 times the cells that
+synthesis adds for the patch, when a release cell moves or is resized, when a removed cell is not a dead
+gate of the import stage's report, or when an added cell lacks the ECO's names.
 
 The cases' target is the check's name followed by ``-cases`` (``make check-slvt-cases``), and for the
 three writers of IR sources it is ``check-bump-sources-cases`` and ``check-ir-sources-cases``. The
@@ -303,3 +315,28 @@ every run from the two random starts, printed the same lines as from zeros. On t
 folder, of which the Verilator build takes about 140 s. The target runs in ``make signoff`` and not in
 CI. Four starts are a sample, not a proof. With these declarations the mutants check caught 30 of 30
 mutants of the "all" draw and 20 of 20 of the control draw at both levels (run r56).
+
+Testbench cases for the high-water marks
+----------------------------------------
+
+The bench run ``test=high_water`` of release 1.2 holds the cases of the design review's HW rows. It was
+run on the released RTL, which it fails in every case, and on eleven hand mutants of the patched RTL's new
+logic, nine of which it fails. What it leaves open:
+
+* A write that restarts the mark from 0 survives, since at the ports it looks exactly like a correct
+  write that acts one edge later. The specification places a request's edge only between ``ctl_req``
+  rising and ``ctl_ack`` rising. A compare written as ``>=`` for ``>`` survives too, and is the same
+  function.
+* Inside a request's window a read can only be judged as one of the values that the window allows, and a
+  write only against an upper bound, so a fault that loses a rise at the same edge as a write would not be
+  seen there.
+* The write's lower bound assumes that a bank returns at most one credit an edge, which the testbench
+  takes from "each bank reads one row a cycle". The specification does not say when a credit returns.
+* Exact peaks are checked only for single beats. A longer burst is checked against bounds from the polled
+  occupancy, since credit returns and waits in the credit stage are not seen at the ports.
+* A write in flight at a management reset had, in every run, already restarted its mark. The branch in
+  which it had not is accepted but never reached.
+* A read raised in the first cycle after the core reset may fail while the management side still sees the
+  core in reset. The case retries it, as the release's ``reset`` run does.
+* ``hw_all_banks`` drives the virus run's traffic pattern on six banks, not the virus run itself, to keep
+  the run under five seconds. The other ten banks are checked to read 0.

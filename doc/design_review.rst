@@ -264,19 +264,21 @@ specification and the ECO plan alone. The bench run ``test=high_water`` holds th
      - medium
      - Only ungated ``core_clk`` leaves are taken, and the stage traces each new clock pin to the
        ``core_clk`` port.
-     - The ECO stage's clock report; sign-off crossings of the ECO top
+     - The import stage's leaf check (run r61); sign-off crossings of the ECO top (run r62)
    * - HW-7
      - All new sinks on one or two leaves would move the clock of the release's registers there, on
        paths that repair could not touch.
      - medium
-     - At most eight new sinks a leaf; the stage reports each edited leaf's latency change, and a
-       release path so moved is opened for hold repair.
-     - The ECO stage's clock report; sign-off hold of the ECO top in both modes
+     - At most eight new sinks a leaf. The hold stage times every path at the fast corner on the
+       sign-off extraction, so a release path that a leaf's new load moved would show there; hold stayed
+       at +7.8 ps in both modes, above the stage's 7 ps margin, so no release path had to be opened.
+     - The import stage's leaf list (run r61); sign-off clocks and hold of the ECO top (run r62)
    * - HW-8
      - The two scan rules conflicted, and greedy insertion would put every new flop into one chain.
      - medium
      - One rule: ahead of the nearest release scan flop whose chain has taken fewer than six.
-     - ``make scan-shift-top-high-water`` on every chain; the hold census of the ECO top
+     - The scan shift simulation of the ECO top on all 17 chains (``make checks-eco``, run r62); the
+       hold census of the ECO top
    * - HW-9
      - The ``eco_hw_`` prefix on every new cell would have renamed the new registers, which equivalence
        and the scan files pair by name.

@@ -343,6 +343,26 @@ polygon. The views of the final layouts were written and read back in one ``make
 r40): the notch check found no shape of the top in the notch on any layer of the GDS or the LEF, and
 each netlist with its SPEF and each Liberty view was timed at its own corner.
 
+Release 1.2: what changes for the chip
+--------------------------------------
+
+Release 1.2 is a functional ECO of the routed top of release 1.1.1. The partition's layout and views are
+those of release 1.1.1. For the chip:
+
+* The register map gains ``HIGH_WATER[b]`` at ``0x0030+b`` (Laburnum-LFE interface, Registers and
+  High-water marks). ``0x0030`` to ``0x003F`` no longer fail, and software can tell the releases apart by
+  reading ``HIGH_WATER[0]`` while ``STATUS`` bit 0 is clear. ``ID`` is unchanged.
+* The netlist, the Liberty views of the three corners, the SPEF of each corner and the GDS of the top are
+  new, written by ``make handoff`` from the ECO's database (``build/lfe_top_high_water/views``). The
+  constraints of both modes are the release's, since the ECO adds no port, clock or exception.
+* The scan chain file is new. The 81 new flip-flops lengthen chains 0 to 15 of the top by up to six each
+  (chain 10 by three, chains 6 and 15 by none), and chain inversions follow the netlist.
+* The pins and the LEF are unchanged: ``make check-lef-eco`` compares the ECO top's abstract with release
+  1.1.1's and finds them equal but for the generator's line. The outline, the pins, the placement of every
+  release cell and the clock tree's cells are held by the sign-off's frozen check.
+* Timing at the ports: port skew of ``core_clk`` at SS is 19.9 ps against 19.5 ps, and the mean clock
+  arrival of the top's registers at SS is 336.5 ps against 335.8 ps (run r62).
+
 Figures that rest on estimates
 ------------------------------
 

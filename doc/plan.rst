@@ -526,8 +526,10 @@ All of it lies in ``lfe_config`` on ``core_clk``, beside the ``OCCUPANCY`` read 
   counter, a register) when an accepted write of its address executes, else with the larger of itself
   and ``occupancy[b]``, and cleared by the core's synchronized reset as every core register is; the bank
   of a write is bits 3:0 of the same registered address;
-* a 16-way read of the marks into the request's answer, as for ``OCCUPANCY``, and the region taken out of
-  the unmapped addresses, so its requests no longer fail.
+* a 16-way read of the marks, merged into the result registers ``cross_rdata`` and ``cross_error``: a
+  request of the region still decodes as unmapped, and the result registers take the mark (or zero for a
+  write) in place of the error. The release's decode logic thus stays as it is, and the edit of the routed
+  top changes only the inputs of those six registers.
 
 Each mark's next state is one 5-bit compare and two 2-way selects between registers, well inside a cycle
 at 850 MHz. No path through the new logic crosses a partition or a clock domain, and the management side
@@ -536,22 +538,24 @@ is unchanged (``ID`` keeps its value).
 Cones
 ~~~~~
 
-The ECO stage synthesizes the patched RTL with the release's synthesis script and settings. It then
-compares each register of the patched netlist with the release's synthesized netlist, by its RTL name,
-on the structure of its next-state cone (gates, their functions and their inputs, back to registers,
-ports and macro pins, with buffers and inverter pairs seen through). A register that is new, or whose
-cone differs, is a changed register. Only ``region_high_water``, the marks, the answer register
-``cross_rdata`` and the error register ``cross_error`` of ``lfe_config`` are expected. The stage stops if
-a register outside ``lfe_config``, a macro input or an output port changes, and lists every changed
-register in its report. A register whose cone differs only in structure is copied too: that costs cells
-but no function, since the sign-off's equivalence check then proves the whole netlist against the patched
-RTL.
+The ECO stage synthesizes the patched RTL with the release's synthesis script and settings. Synthesis
+restructures the whole flat top for any change (run r60 found 8,129 of 12,977 register inputs built
+differently after a change to ``lfe_config`` alone), so the cones are compared by function, not by
+structure. ``scripts/eco_cones.py`` compares every register input, clock gate input, macro input and
+output port of the patched netlist with the routed database's netlist. The two meet at registers, ports
+and macro pins, which keep their names. An input whose cone has the same structure (buffers and
+inverter pairs seen through) is unchanged. One whose values over 2,048 shared random patterns differ is
+changed. The SMT solver settles every other input, so that a change seen only at a rare address decode
+is still found. A register that is new, or whose input changed, is a changed register. Only
+``region_high_water``, the marks, ``cross_rdata`` (bits 4:0) and ``cross_error`` of ``lfe_config`` are
+expected, and the stage stops if any other register, a macro input or an output port changes.
 
-For each changed register the stage copies its cone from the patched netlist into the routed database,
-reusing an existing net wherever the database already computes the same structure of the same signals.
-New registers keep their synthesized names, so that equivalence and the scan files pair them by name,
-and every other new cell and net takes the prefix ``eco_hw_``. Gates of the old cones that then drive
-nothing are removed, and only those.
+For each changed register the stage copies its cone from the patched netlist into the routed database.
+Where the solver proves that a net of the database computes a gate's function, or its complement, that
+net is used (through an inverter for the complement) and the gate is not copied. New registers keep
+their synthesized names, so that equivalence and the scan files pair them by name, and every other new
+cell and net takes the prefix ``eco_hw_``. Gates of the old cones that then drive nothing are removed,
+and only those. The sign-off's equivalence check proves the result against the patched RTL's netlist.
 
 Placement
 ~~~~~~~~~
@@ -588,14 +592,16 @@ inversion follow from the netlist, and the hand-off's scan chain files are writt
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
-Every cell and net of the release is held with ``dont_touch`` while setup and hold are repaired in both
-modes at the slow and fast corners, so only the new cells and the nets that the edit made or changed can
-be sized or buffered. A release path whose clock latency the edit moved is released for hold repair if
-its slack falls under the target. Repair runs on the placed edit before routing. Only the nets whose pins
-changed are rerouted: their wires are destroyed, global routing runs incrementally, and detailed routing
-follows. The stage then fills, connects the supplies and writes the DEF, netlist and GDS, and the
-hand-off views are written again from that database. The stage reports the cells added, removed,
-resized and moved, and the nets rerouted, against the release's database.
+The import stage saves the edited and legalized database. The route stage then destroys the wires of
+every net that the edit made or changed, routes them globally in the incremental mode and in detail, and
+fills the rows again. Timing repair follows on the routed wires, as the release's own ECO stages do: the
+setup stage extracts them as sign-off does and times the slow corner in both modes, the hold stage the
+fast corner. Each holds every release cell and every untouched net with ``dont_touch`` before it repairs,
+so only the new cells and the touched nets can be sized or buffered, and it routes its own edits again.
+Cells that repair adds take the prefix too. A release path whose clock latency the edit moved would show
+in the hold stage's report of the fast corner, since it times every path. The hold stage writes the
+final DEF, netlist and database, and the hand-off views are written again from them. ``make
+eco-figures`` reports the cells added, removed, resized and moved, and the release nets rerouted.
 
 Sign-off and tests
 ~~~~~~~~~~~~~~~~~~

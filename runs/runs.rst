@@ -377,3 +377,39 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - 0 (die and corner)
      - 0 judged (deck on sampled windows); LVS 0 opens, 0 shorts
      - as r57; mutants 30 of 30 and 20 of 20 at both levels
+   * - r59
+     - both levels, 7c7d42a, the router's noise-cure setting moved into tools/
+     - GDS of both levels rebuilt from stage 1
+     - as r57
+     - 0
+     - as r57
+     - as r57
+     - not run
+     - DEF and netlist checksums of release 1.1.1 kept at both levels
+   * - r60
+     - ECO cone comparison, three forms of the RTL change (uncommitted)
+     - edit lists written
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 713, 596 and 487 cells to add against budgets of 397, 324 and 316
+   * - r61
+     - ECO top, first layout (uncommitted)
+     - GDS; sign-off slack, electrical, equiv pass; parasitics and frozen fail
+     - +92.9, func, SS
+     - 0
+     - +7.8, FF, both modes
+     - not judged
+     - 0 router violations; deck not run
+     - 484 cells added, 23 removed; 242 nets lost to unescaped names
+   * - r62
+     - ECO top, a42ae93
+     - GDS; sign-off of every check but DRC: 28 pass, goals fail (cell budget), no record yet
+     - +92.9, func, SS
+     - 0
+     - +7.8, FF, both modes
+     - not judged (incremental route)
+     - deck not run; LVS 0 opens, 0 shorts
+     - 50,426 cells, 487 added; IR 1.141 / 1.488%; spread 37.6 / 33.1 ps

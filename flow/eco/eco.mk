@@ -80,7 +80,7 @@ ECO_VIEW_READS := $(foreach corner,$(VIEW_CORNERS),netlist:$(corner):func libert
   $(foreach corner,slow fast,netlist:$(corner):shift)
 CHECK_NOTCH_ECO = python3 scripts/check_notch.py --def $(ECO)/final/lfe_top.def --lef $(ECO)/views/lfe_top.lef \
   --gds $(ECO)/views/lfe_top.gds --tech-lef $(HANDOFF_TECH_LEF)
-.PHONY: views-eco check-views-eco check-notch-eco check-lef-eco handoff-eco
+.PHONY: views-eco check-views-eco check-notch-eco check-lef-eco check-lef-eco-cases handoff-eco
 check-views-eco:
 	@mkdir -p $(CHECKS_DIR)/views_eco
 	@for item in $(ECO_VIEW_READS); do \
@@ -93,16 +93,29 @@ check-views-eco:
 	done
 check-notch-eco:
 	$(CHECK_NOTCH_ECO) --work $(CHECKS_DIR)/notch_eco
+ECO_LEF ?= $(ECO)/views/lfe_top.lef
 check-lef-eco:
 	@mkdir -p $(CHECKS_DIR)
 	@grep -v "generated-by" $(TOP)/views/lfe_top.lef > $(CHECKS_DIR)/lef_release.lef
-	@grep -v "generated-by" $(ECO)/views/lfe_top.lef > $(CHECKS_DIR)/lef_eco.lef
+	@grep -v "generated-by" $(ECO_LEF) > $(CHECKS_DIR)/lef_eco.lef
 	@if ! cmp -s $(CHECKS_DIR)/lef_release.lef $(CHECKS_DIR)/lef_eco.lef; then \
 	  diff $(CHECKS_DIR)/lef_release.lef $(CHECKS_DIR)/lef_eco.lef | head -n 20; \
 	  echo "MISS lef: the ECO top's abstract differs from the release top's"; exit 1; fi
 	@echo "lef: the ECO top's abstract equals the release top's, $$(wc -l < $(CHECKS_DIR)/lef_eco.lef) lines"
 handoff-eco: views-eco views-top
-	$(MAKE) check-views-eco check-notch-eco check-lef-eco
+	$(MAKE) check-views-eco check-notch-eco check-lef-eco check-lef-eco-cases
+
+# Compare an abstract with one pin moved by one track, which the comparison must fail
+check-lef-eco-cases:
+	@mkdir -p $(CHECKS_DIR)/cases
+	@awk '/^ *PIN / && !done { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 0.054; done = 1 } { print }' \
+	  $(ECO)/views/lfe_top.lef > $(CHECKS_DIR)/cases/lef_moved_pin.lef
+	@if $(MAKE) --no-print-directory check-lef-eco ECO_LEF=$(CHECKS_DIR)/cases/lef_moved_pin.lef \
+	  CHECKS_DIR=$(CHECKS_DIR)/cases > $(CHECKS_DIR)/cases/lef_moved_pin.log 2>&1; then \
+	  echo "case moved pin: the comparison passed a bad input"; exit 1; fi
+	@grep -q "^MISS lef: the ECO top's abstract differs" $(CHECKS_DIR)/cases/lef_moved_pin.log \
+	  || { cat $(CHECKS_DIR)/cases/lef_moved_pin.log; echo "case moved pin: no MISS line"; exit 1; }
+	@echo "case moved pin: the comparison failed as it must"
 
 # Own checks of the ECO top, on its final layout and its sign-off run
 # Each runs even when an earlier one fails, and the target names those that failed.
@@ -118,8 +131,12 @@ checks-eco:
 	$(MAKE) eco-figures || failed="$$failed eco-figures"; \
 	$(MAKE) eco-figures-cases || failed="$$failed eco-figures-cases"; \
 	$(MAKE) check-slvt CHECK_TOP_DEF=$(ECO)/final/lfe_top.def || failed="$$failed check-slvt"; \
+	mkdir -p $(ECO_CHECKS); \
 	$(MAKE) check-flat-timing FLAT_TOP_NETLIST=$(ECO)/final/lfe_top.v FLAT_SPEF="$(ECO_FLAT_SPEF)" \
-	  CHECKS_DIR=$(ECO_CHECKS) || failed="$$failed check-flat-timing"; \
+	  CHECKS_DIR=$(ECO_CHECKS) > $(ECO_CHECKS)/flat_timing.log 2>&1 || failed="$$failed check-flat-timing"; \
+	grep -E "^(ok|MISS)" $(ECO_CHECKS)/flat_timing.log; \
+	$(CLOCK_BARS) --log $(ECO_CHECKS)/flat_timing.log || failed="$$failed clock-bars"; \
+	$(MAKE) clock-bars-cases || failed="$$failed clock-bars-cases"; \
 	$(MAKE) check-bus-routes BUS_ROUTES_DEF=$(ECO)/final/lfe_top.def BUS_ROUTES_GUIDE= \
 	  || failed="$$failed check-bus-routes(routed)"; \
 	$(MAKE) check-ir-maps IR_TOP_RUN=$(ECO_SIGNOFF) CHECKS_DIR=$(ECO_CHECKS) || failed="$$failed check-ir-maps"; \
@@ -156,3 +173,12 @@ picture-eco: $(ECO)/final/lfe_top.gds
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  --mark 'eco_hw_*' --mark 'u_config.high_water*' --mark 'u_config.region_high_water*' \
 	  --out $(BUILD)/pictures/lfe_top_high_water.png --mark-out $(BUILD)/pictures/lfe_top_high_water_cells.png --width 800
+
+# Hold the partitions' register means and the arrival spread of the flat timing to the release's bars
+# Release 1.1.1 kept every partition's mean within 20 ps of the top's and the spread within 45 ps, at SS
+# and FF in the functional mode.
+CLOCK_BARS := python3 scripts/clock_bars.py --offset-limit-ps 20 --spread-limit-ps 45
+.PHONY: clock-bars-cases
+clock-bars-cases:
+	$(call check_cases,clock_bars,python3 scripts/clock_bars.py)
+
