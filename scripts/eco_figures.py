@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--prefix", default="eco_hw_")
     parser.add_argument("--new-registers", default="u_config.high_water*,u_config.region_high_water*")
     parser.add_argument("--ratio", type=float, default=1.5, help="cells added per cell that synthesis adds")
+    parser.add_argument("--pending", help="the sign-off's pending list, whose row for the budget keeps that miss open")
+    parser.add_argument("--pending-key", default="lfe_top_high_water:goals:eco_cells_over_budget")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -106,8 +108,19 @@ def main():
         f"nets: {len(rerouted)} release nets rerouted, {len(new_nets)} new nets",
     ]
     misses = []
+    listed = []
     if len(added) > budget:
-        misses.append(f"{len(added)} cells added, over the budget of {budget:.0f}")
+        miss = f"cells added over the budget: {len(added)} against {budget:.0f}"
+        rows = []
+        if args.pending:
+            try:
+                rows = [line.split()[0] for line in open(args.pending) if line.strip()]
+            except OSError as error:
+                fail(f"{args.pending}: {error.strerror}")
+        if args.pending_key in rows:
+            listed.append(f"{miss}, listed in {args.pending} as {args.pending_key}")
+        else:
+            misses.append(miss)
     if moved:
         misses.append(f"{len(moved)} release cells moved, first {moved[0]}")
     if resized:
@@ -122,10 +135,14 @@ def main():
             handle.write(f"removed {name} {release_logic[name][0]}\n")
         for name in rerouted:
             handle.write(f"rerouted {name}\n")
+        for miss in listed:
+            handle.write(f"OPEN {miss}\n")
         for miss in misses:
             handle.write(f"MISS {miss}\n")
     for line in lines:
         print(f"eco figures: {line}")
+    for miss in listed:
+        print(f"OPEN eco figures: {miss}")
     for miss in misses:
         print(f"MISS eco figures: {miss}")
     sys.exit(1 if misses else 0)

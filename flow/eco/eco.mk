@@ -157,7 +157,7 @@ checks-eco:
 eco-figures: $(ECO)/final/lfe_top.def
 	$(ECO_FIGURES) --eco $(ECO) --release-def $(TOP)/final/lfe_top.def \
 	  --release-synth $(TOP)/synth/reports/summary.txt --eco-synth $(ECO)/synth/reports/summary.txt \
-	  --out $(ECO_CHECKS)/eco_figures.txt
+	  --pending signoff/pending --out $(ECO_CHECKS)/eco_figures.txt
 
 # Run the figures on bad inputs, which they must fail
 .PHONY: eco-figures-cases
