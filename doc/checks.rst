@@ -39,8 +39,9 @@ run: the ECO figures, SLVT, flat timing and skew, the routed buses, the IR maps,
 shift simulation, the four-state reset check and the bench from four start states on the patched RTL.
 The ECO figures compare the ECO's final DEF with the release top's: cells added, removed, resized and
 moved, and release nets rerouted. They fail when more cells are added than 1.5 times the cells that
-synthesis adds for the patch, when a release cell moves or is resized, when a removed cell is not a dead
-gate of the import stage's report, or when an added cell lacks the ECO's names.
+synthesis adds for the patch (unless ``signoff/pending`` lists that miss under the sign-off's goal, when
+they print it as open), when a release cell moves or is resized, when a removed cell is not a dead gate of
+the import stage's report, or when an added cell lacks the ECO's names.
 
 The cases' target is the check's name followed by ``-cases`` (``make check-slvt-cases``), and for the
 three writers of IR sources it is ``check-bump-sources-cases`` and ``check-ir-sources-cases``. The
