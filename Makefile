@@ -215,21 +215,28 @@ picture-top: $(PICTURE_LAYOUT).gds
 
 # Rebuild both levels to GDS, judge each with the sign-off command, then write and read back the hand-off
 # views and run the own checks
-# Each sign-off run takes its own report folder, one level at a time. Every part runs even when an earlier
-# one fails; the target then names the parts that failed and fails. The runs compare their figures with
+# Each sign-off run takes its own report folder, and its console goes to NAME.console beside it and is
+# printed when the run ends. The three runs go side by side, each with $(THREADS) jobs; with --record they
+# go one at a time, since each of them rewrites runs/signoff.csv. Every part runs even when an earlier one
+# fails; the target then names the parts that failed and fails. The runs compare their figures with
 # runs/signoff.csv. Give SIGNOFF_FLAGS=--record to write them there instead, after a change that moves
 # them, or SIGNOFF_FLAGS=--release for the release bars, which compare too.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := lfe_partition lfe_top lfe_top_high_water
 SIGNOFF_SPEF := $(foreach level,top partition,$(foreach corner,slow:SS fast:FF,\
   $(level):$(word 1,$(subst :, ,$(corner)))=$(BUILD)/signoff/lfe_$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef))
 signoff: gds-partition gds-top gds-eco
-	@failed=""; \
-	signoff run signoff/lfe_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_partition \
-	  || failed="$$failed sign-off:lfe_partition"; \
-	signoff run signoff/lfe_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_top \
-	  || failed="$$failed sign-off:lfe_top"; \
-	signoff run signoff/lfe_top_high_water.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lfe_top_high_water \
-	  || failed="$$failed sign-off:lfe_top_high_water"; \
+	@failed=""; mkdir -p $(BUILD)/signoff; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  rm -f $(BUILD)/signoff/$$name.rc; \
+	  ( signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name \
+	      > $(BUILD)/signoff/$$name.console 2>&1; echo $$? > $(BUILD)/signoff/$$name.rc ) & \
+	  case " $(SIGNOFF_FLAGS) " in *" --record "*) wait;; esac; \
+	done; wait; \
+	for name in $(SIGNOFF_CONFIGS); do \
+	  cat $(BUILD)/signoff/$$name.console; \
+	  [ "$$(cat $(BUILD)/signoff/$$name.rc 2>/dev/null)" = 0 ] || failed="$$failed sign-off:$$name"; \
+	done; \
 	$(MAKE) handoff || failed="$$failed handoff"; \
 	for check in check-slvt check-cell-count check-utilization check-ir-maps check-top check-bus-routes; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; done; \
