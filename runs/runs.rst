@@ -413,3 +413,21 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - not judged (incremental route)
      - deck not run; LVS 0 opens, 0 shorts
      - 50,426 cells, 487 added; IR 1.141 / 1.488%; spread 37.6 / 33.1 ps
+   * - r63
+     - all three, a42ae93, make signoff --record from a clean checkout
+     - stopped by the machine's shutdown during the ECO top's sign-off; partition and top SIGNOFF PASS
+     - as r57
+     - 0
+     - as r57
+     - as r57
+     - top 0 judged (3,738 s); ECO top not reached
+     - no figures committed; report lost
+   * - r64
+     - all three, 518f6f9, make signoff --record from a clean checkout
+     - GDS; SIGNOFF PASS partition and top; ECO top SIGNOFF OPEN (cell budget); ECO figures recorded
+     - +137.7 (partition), +97.0 (top), +92.9 (ECO top), func, SS
+     - 0
+     - +7.5, +9.8, +7.8 (ECO top), FF, both modes
+     - as r57
+     - 0 judged at all three; LVS 0 opens, 0 shorts
+     - layouts byte for byte those of r57 and r62; ECO 487 cells added against 316

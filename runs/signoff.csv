@@ -38,3 +38,24 @@ lfe_top,setup_slack_ns,0.09701
 lfe_top,synth_cells,41754
 lfe_top,timed_endpoints,71442
 lfe_top,wire_length_um,609039
+lfe_top_high_water,bench_depth_to_remap_cycles,6
+lfe_top_high_water,bench_key_to_result_cycles,14
+lfe_top_high_water,bench_lookups_per_cycle,4
+lfe_top_high_water,bench_move_full_load_cycles,2832
+lfe_top_high_water,bench_nexthop_write_mgmt_cycles,9
+lfe_top_high_water,bench_virus_lookups_per_cycle,3.967
+lfe_top_high_water,bench_virus_moves,4
+lfe_top_high_water,cell_area_um2,8405.01
+lfe_top_high_water,core_area_um2,120787
+lfe_top_high_water,die_area_um2,173765
+lfe_top_high_water,eco_cells_over_budget,170.5
+lfe_top_high_water,excepted_endpoints,23776
+lfe_top_high_water,exceptions,14
+lfe_top_high_water,hold_slack_ns,0.007785
+lfe_top_high_water,max_delays_ns,23.0934
+lfe_top_high_water,period_ns,1.176
+lfe_top_high_water,power_mw,83.9465
+lfe_top_high_water,setup_slack_ns,0.092945
+lfe_top_high_water,synth_cells,41965
+lfe_top_high_water,timed_endpoints,71928
+lfe_top_high_water,wire_length_um,620690

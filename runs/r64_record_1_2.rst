@@ -1,0 +1,47 @@
+r64: make signoff --record for release 1.2
+==========================================
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=6`` on commit 518f6f9, in a fresh clone with an empty
+build folder, from 19:19. It repeats run r63, which the machine's shutdown stopped.
+
+Layouts
+-------
+
+The partition, the top and the ECO top were rebuilt to GDS in 26 minutes. Their DEFs and netlists are
+byte for byte those of release 1.1.1 and of run r62 (MD5): partition 4859c08c and 429dfd5c, top e6296157
+and 8d363ac8, ECO top 7991da74 and 544b8661.
+
+Sign-off
+--------
+
+The three configurations ran one after the other, 6 jobs each::
+
+  SIGNOFF PASS lfe_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS lfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS  mutants      2 of 2 items passed, 4468 s
+  PASS  drc          3 of 3 items passed, 6300 s
+  OPEN  goals        6 of 7 items passed, 0 s
+          fail eco_cells_over_budget: 170.5 (at most 0) [open: 487 cells added by the ECO against the bar
+          of 316, ...]
+  SIGNOFF OPEN lfe_top_high_water (not signed off): 29 passed; open: goals; not applicable: antenna,
+    rebuilt, faults, record
+
+(the three middle lines are the ECO top's; its ``frozen``, ``equiv``, ``rtl``, ``bench``, ``gatesim``,
+``coverage``, ``clocks``, ``ir``, ``lvs`` and ``drc`` passed). The partition's sign-off took 20 minutes,
+the top's 103 (its deck DRC 6,104 s, beside a mutants check of 4,100 s) and the ECO top's 110.
+
+The record left the rows of ``lfe_partition`` and ``lfe_top`` in ``runs/signoff.csv`` as run r57 wrote
+them, and wrote 21 rows for ``lfe_top_high_water``: setup +92.9 ps (func, SS), hold +7.8 ps (FF), power
+83.95 mW on the virus run, wire length 620.7 mm, cell area 8,405.0 um2, synthesis 41,965 cells, and the
+budget's excess of 170.5 cells. The ECO top's figures equal run r62's: 487 cells added, 23 removed, 0
+resized, 0 moved, 884 nets rerouted, IR 1.488% on the worse rail, port skew 19.9 ps, clock slew 46.1 ps,
+leakage 0.546 mW.
+
+The ECO top is not signed off: its cell budget stays open in ``signoff/pending``, and under the release
+bars, where nothing may be open, its sign-off fails.
+
+Hand-off and own checks
+-----------------------
+
+Still running when ``runs/signoff.csv`` was committed from this run; their outcome is added here when
+they end.
