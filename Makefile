@@ -216,12 +216,14 @@ picture-top: $(PICTURE_LAYOUT).gds
 # Rebuild both levels to GDS, judge each with the sign-off command, then write and read back the hand-off
 # views and run the own checks
 # Each sign-off run takes its own report folder, and its console goes to NAME.console beside it and is
-# printed when the run ends. The three runs go side by side, each with $(THREADS) jobs; with --record they
-# go one at a time, since each of them rewrites runs/signoff.csv. Every part runs even when an earlier one
+# printed when the run ends. The three runs go side by side, each with $(THREADS) jobs; with --record, or
+# with SIGNOFF_SIDE_BY_SIDE=0, they go one at a time, since each record rewrites runs/signoff.csv and
+# three runs beside another large job ran out of memory (run r65). Every part runs even when an earlier one
 # fails; the target then names the parts that failed and fails. The runs compare their figures with
 # runs/signoff.csv. Give SIGNOFF_FLAGS=--record to write them there instead, after a change that moves
 # them, or SIGNOFF_FLAGS=--release for the release bars, which compare too.
 SIGNOFF_FLAGS ?=
+SIGNOFF_SIDE_BY_SIDE ?= 1
 SIGNOFF_CONFIGS := lfe_partition lfe_top lfe_top_high_water
 SIGNOFF_SPEF := $(foreach level,top partition,$(foreach corner,slow:SS fast:FF,\
   $(level):$(word 1,$(subst :, ,$(corner)))=$(BUILD)/signoff/lfe_$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef))
@@ -231,7 +233,7 @@ signoff: gds-partition gds-top gds-eco
 	  rm -f $(BUILD)/signoff/$$name.rc; \
 	  ( signoff run signoff/$$name.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$name \
 	      > $(BUILD)/signoff/$$name.console 2>&1; echo $$? > $(BUILD)/signoff/$$name.rc ) & \
-	  case " $(SIGNOFF_FLAGS) " in *" --record "*) wait;; esac; \
+	  case "$(SIGNOFF_SIDE_BY_SIDE) $(SIGNOFF_FLAGS) " in 0*|*" --record "*) wait;; esac; \
 	done; wait; \
 	for name in $(SIGNOFF_CONFIGS); do \
 	  cat $(BUILD)/signoff/$$name.console; \

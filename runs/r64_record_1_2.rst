@@ -43,5 +43,15 @@ bars, where nothing may be open, its sign-off fails.
 Hand-off and own checks
 -----------------------
 
-Still running when ``runs/signoff.csv`` was committed from this run; their outcome is added here when
-they end.
+``make handoff`` wrote the views of all three layouts and read them back: the notch check passed for the
+top and the ECO top on LEF and GDS (OVERLAP 100,973.7 um2, every layer clear of the notch), with each bad
+case failing as it must, and every netlist and Liberty view timed at its corner. The own checks that
+follow passed: SLVT (partition 0.2%, top 2.0%), cell count (QUEUE_DEPTH 24), utilization, IR maps, the
+top floorplan with 0 overflow at the inside corner, bus routes at global and detailed routing (0 M2 runs
+over 10 um), flat timing (0 of 4 runs missed; func setup +105.0 ps at SS, hold +10.2 ps at FF; core_clk
+spread 37.2 and 33.4 ps; reset shift hold core_rst_n +83.1/+40.2 ps, mgmt_rst_n +31.6/+9.8 ps),
+reset-x (1,080 core and 125 management cycles, 0 errors), the bench from four starts (88 runs alike) and
+scan shift in both levels' netlists (4 and 17 chains, 0 misses).
+
+``make checks-eco`` (the ECO figures, its own cases, SLVT 2.0% of 50,426, and flat timing of the ECO top)
+was still running when this record was committed; its outcome is added here when it ends.
