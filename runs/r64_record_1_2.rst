@@ -2,7 +2,7 @@ r64: make signoff --record for release 1.2
 ==========================================
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=6`` on commit 518f6f9, in a fresh clone with an empty
-build folder, from 19:19. It repeats run r63, which the machine's shutdown stopped.
+build folder, 19:19 to 01:47 (the last two hours beside run r65). It repeats run r63, which the machine's shutdown stopped.
 
 Layouts
 -------
@@ -53,5 +53,23 @@ spread 37.2 and 33.4 ps; reset shift hold core_rst_n +83.1/+40.2 ps, mgmt_rst_n 
 reset-x (1,080 core and 125 management cycles, 0 errors), the bench from four starts (88 runs alike) and
 scan shift in both levels' netlists (4 and 17 chains, 0 misses).
 
-``make checks-eco`` (the ECO figures, its own cases, SLVT 2.0% of 50,426, and flat timing of the ECO top)
-was still running when this record was committed; its outcome is added here when it ends.
+``make checks-eco`` ran the ECO's own checks: its flat timing passed (partition means -18.4 to -1.6 ps
+from the top's at SS and +3.4 to +16.6 ps at FF, spreads 37.6 and 33.1 ps, bars 20 and 45 ps met), as
+did its bad cases, the hold census, SLVT (2.0% of 50,426 cells), the scan shift on the ECO top's 17
+chains, reset-x on the patched RTL and the patched bench from four starts (96 runs alike). The ECO
+figures failed, and with them ``make signoff`` (exit 2, at 01:47)::
+
+  FileNotFoundError: [Errno 2] No such file or directory: 'build/checks_eco/eco_figures.txt'
+  checks-eco: FAILED: eco-figures
+  make signoff: FAILED: checks-eco
+
+In a fresh build folder the script ran before anything had made its report folder, which earlier runs
+had left behind. The rule now makes the folder first. Run again in the same clone with that fix, the
+figures read::
+
+  eco figures: synthesis: release 41754 cells, patched 41965, increase 211
+  eco figures: added 487 (budget 316, 1.5 times the synthesis increase)
+  eco figures: removed 23, resized 0, moved 0
+  eco figures: nets: 374 release nets rerouted, 487 new nets
+  OPEN eco figures: cells added over the budget: 487 against 316, listed in signoff/pending as
+    lfe_top_high_water:goals:eco_cells_over_budget

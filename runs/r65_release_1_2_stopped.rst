@@ -21,7 +21,15 @@ The partition passed under the release bars, in 27 minutes. Thirteen minutes in,
 sign-off runs and run r64's hand-off (which reads the views of the ECO top, 517,255 instances) sharing
 the machine's 47 GB, the kernel's out-of-memory killer ended the ECO top's sign-off (a process of 8.1
 GB); its console ends after ``PASS frozen`` with ``Killed``, and it gave no verdict. The top's sign-off
-went on.
+went on and passed under the release bars, its record check holding every figure within its bar of
+run r57's::
+
+  PASS  mutants      2 of 2 items passed, 5422 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS lfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The hand-off and own checks that follow in the recipe were still running when this record was
+committed. The ECO figures among them fail on this commit in a fresh build folder, as in run r64.
 
 The ECO top therefore has no verdict under the release bars from this run. Since those bars allow
 nothing open, its open cell budget would fail it in any case.

@@ -433,10 +433,10 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - layouts byte for byte those of r57 and r62; ECO 487 cells added against 316
    * - r65
      - all three, 13700d6, make signoff --release, three sign-off runs side by side
-     - partition SIGNOFF PASS under the release bars; ECO top's run killed out of memory; top's running
+     - partition and top SIGNOFF PASS under the release bars; ECO top's run killed out of memory
      - as r64
      - 0
      - as r64
      - as r57
-     - partition 0 judged
-     - release not complete
+     - partition and top 0 judged; LVS 0 opens, 0 shorts
+     - release not complete: no verdict for the ECO top

@@ -155,6 +155,7 @@ checks-eco:
 
 # Figures of the edit against the release top, from the ECO stages' reports
 eco-figures: $(ECO)/final/lfe_top.def
+	mkdir -p $(ECO_CHECKS)
 	$(ECO_FIGURES) --eco $(ECO) --release-def $(TOP)/final/lfe_top.def \
 	  --release-synth $(TOP)/synth/reports/summary.txt --eco-synth $(ECO)/synth/reports/summary.txt \
 	  --pending signoff/pending --out $(ECO_CHECKS)/eco_figures.txt
