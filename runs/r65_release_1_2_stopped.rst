@@ -28,8 +28,11 @@ run r57's::
   PASS  record       22 of 22 items passed, 0 s
   SIGNOFF PASS lfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The hand-off and own checks that follow in the recipe were still running when this record was
-committed. The ECO figures among them fail on this commit in a fresh build folder, as in run r64.
+The hand-off that follows in the recipe wrote and read back the views of all three layouts, with the
+notch check's 5 checks and 0 misses at the top and at the ECO top. The run was then stopped by hand at
+02:17, at the first of the four flat timing runs, to end the session between runs: the remaining own
+checks and ``make checks-eco`` did not run (the ECO figures among them would have failed on this commit
+in a fresh build folder, as in run r64).
 
 The ECO top therefore has no verdict under the release bars from this run. Since those bars allow
 nothing open, its open cell budget would fail it in any case.
