@@ -189,15 +189,20 @@ assertion and on release, and a domain can be reset alone while the other keeps 
 interface, section Resets in operation). A reset takes these steps:
 
 #. Run both clocks. Each synchronizer needs edges of its clock to see the pin.
-#. Hold the reset pin low for at least 40 ns, four ``mgmt_clk`` periods, so that both domains see it.
-   Before the logic has entered reset every output is undefined, and you must judge none of them.
+#. Hold the reset pin low for at least four ``mgmt_clk`` periods and at least eight ``core_clk``
+   periods (40 ns at the rated clocks). The partitions enter and leave reset two core cycles after the
+   top, so a core reset of about two core cycles, which 40 ns gives with ``core_clk`` at 30 ns, lets a
+   partition return credits of keys from before the reset after the top's counters have cleared. Before
+   the logic has entered reset every output is undefined, and you must judge none of them.
 #. Release the pin. The domain's logic leaves reset at the second rising edge of its clock that samples
    the pin high.
 #. After a core reset, ``key_ready`` rises one ``core_clk`` cycle after the core leaves reset, and a
    beat offered at that edge is accepted.
 #. After either reset, the management side first sends a flush request across to the core. A control
-   request that needs the core waits for the flush and then completes. Requests to the management
-   registers (``0x0000`` to ``0x0002``) do not wait for it.
+   request that needs the core waits for the flush and then completes. For a core reset, the management
+   side sees the reset end two or three ``mgmt_clk`` edges after the core leaves it, when ``STATUS`` bit
+   0 reads 0, and a request that needs the core and is raised before then completes at once with
+   ``ctl_err``. Requests to the management registers (``0x0000`` to ``0x0002``) do not wait for it.
 
 The two modes time the reset pins differently:
 

@@ -30,8 +30,11 @@ of its clock. A transfer can therefore still complete at the first edge after th
 contents are lost with the rest of the logic's state. At power-up the registers hold arbitrary values,
 so every output is undefined until the logic has entered reset, and you must judge none before then.
 
-Each reset pin must be held asserted for at least 40 ns (four ``mgmt_clk`` periods), so that both
-domains see it.
+Hold each reset pin asserted for at least four ``mgmt_clk`` periods and at least eight ``core_clk``
+periods (40 ns at the rated clocks). The partitions enter and leave reset two core cycles after the top,
+so a core reset of about two core cycles, which 40 ns gives with ``core_clk`` at 30 ns, lets a partition
+return credits of keys from before the reset after the top's counters have cleared. A pulse of four core
+cycles or more is enough at that clock.
 
 Ports
 -----
@@ -56,7 +59,7 @@ Port                Dir   Width  Clock        Meaning
 ``ctl_addr``        in    16     mgmt_clk     register word address
 ``ctl_wdata``       in    32     mgmt_clk     write data
 ``ctl_ack``         out   1      mgmt_clk     the request completes at this edge
-``ctl_err``         out   1      mgmt_clk     the completing request failed and had no effect
+``ctl_err``         out   1      mgmt_clk     the completing request failed
 ``ctl_rdata``       out   32     mgmt_clk     read data of the completing request
 ``scan_en``         in    1      both         scan shift enable
 ``test_mode``       in    1      both         test mode: bypasses the reset synchronizers
@@ -100,6 +103,9 @@ carries the next-hop record in ``res_data[64*i+63:64*i]``, the key's tag in ``re
 beat holds its value. The block may present a result beat whether or not ``res_ready`` is high. A lane
 whose ``res_valid`` bit is low carries no result: its data, tag and hit bits have no defined value, and
 after power-up they may hold the start values of registers that have no reset.
+
+Up to four result beats wait between the reorder buffer and the result port, so results of keys that
+retired before an acknowledge can still leave in the first four result beats after it.
 
 Lookup function
 ~~~~~~~~~~~~~~~
@@ -148,7 +154,8 @@ stable until the request completes. A request completes at the rising edge of ``
 valid in that cycle. After the completing edge the host must hold ``ctl_req`` low for at least one
 cycle before the next request. ``ctl_rdata`` is zero for a write and for a failed request.
 
-A request that fails completes with ``ctl_err`` high and has no effect. A request fails when:
+A request that fails completes with ``ctl_err`` high and has no effect, except as under Core reset
+alone. A request fails when:
 
 * its address is not in the register map, or it writes a read-only register,
 * it needs the core (every address from ``0x0010`` up) while the core is in reset,
@@ -212,8 +219,14 @@ Address    Name             Kind  Reset        Content
 0x4000+    ROW_BY_SLOT      RW    --           ``0x4000 + 1024*bank + 128*slot + 4*row + word``
 =========  ===============  ====  ===========  =====================================================
 
-The cycle counter counts ``core_clk`` cycles from zero, starting at the first edge after the core
-leaves reset, and wraps at 2^32.
+The cycle counter reads 0 after the first rising edge that follows the edge at which the core leaves
+reset, counts one at each later edge and wraps at 2^32. ``BEAT_TIME`` and ``DECISION_TIME`` take the
+value that it holds after their event's edge, so a beat that transfers at the n-th edge after the core
+leaves reset loads n - 1.
+
+A key in flight when ``DIR_SELECT``, ``ROW_SELECT`` or ``DEFAULT_NEXTHOP`` is written uses the old or the
+new value. Once a key has used the new value every later key does, and so does every key transferred
+after the acknowledge.
 
 Slot states
 ~~~~~~~~~~~
@@ -227,7 +240,7 @@ Code   State        Meaning
 0      free         holds no group. The rebalancer may pick it as a move target
 1      reserved     held by software, which may write its rows by slot
 2      mapped       a valid directory entry names it, or keys that read it before a flip or a
-                    directory write are still in flight
+                    directory write have not yet retired from the reorder buffer
 3      move target  a move is copying a group into it
 =====  ===========  ==========================================================================
 
@@ -247,11 +260,11 @@ accepted when the slot is reserved, or is the slot that entry ``e`` already maps
 mapped. A write with bit 31 clear unmaps entry ``e``, and an unmap of an entry that is not valid is
 accepted and changes nothing. When an accepted write leaves the slot that entry ``e`` mapped before
 named by no entry, that slot stays mapped until every key whose reorder slot was allocated before the
-write has returned its result. It then becomes reserved, and only then is the write acknowledged, so
-such a write can wait as long as ``res_ready`` stays low. Any other write fails, so that two valid
-entries never name one slot. An accepted write of the moving entry cancels a move that has not flipped
-(see Group move) before it takes effect, and a failed write has no effect on the move. A read returns
-the entry as the lookups see it.
+write has retired from the reorder buffer. It then becomes reserved, and only then is the write
+acknowledged, so such a write can wait as long as ``res_ready`` stays low. Any other write fails, so
+that two valid entries never name one slot. An accepted write of the moving entry cancels a move that
+has not flipped (see Group move) before it takes effect, and a failed write has no effect on the move.
+A read returns the entry as the lookups see it. A read of an entry that is not valid returns 0.
 
 Table rows
 ~~~~~~~~~~
@@ -261,8 +274,9 @@ Because the bank SRAM has no write mask, a row is always written whole. Writes o
 any row address) are held in a staging register at the top. A write of word 3 completes the row. The
 block writes ``{word 3, staged word 2, staged word 1, staged word 0}`` to the row that word 3 addresses,
 in one SRAM write, and acknowledges word 3 only when that write is done. You must therefore write words
-0, 1, 2 and 3 of a row in that order. A read of any word reads the row from the SRAM and returns the
-word.
+0, 1, 2 and 3 of a row in that order. The row staging register and the next-hop staging register are
+separate, so a next-hop write may come between the words of a row write and the other way round. A read
+of any word reads the row from the SRAM and returns the word.
 
 ``ROW_BY_ENTRY`` addresses a row through the live directory. It fails when entry ``e`` is not valid.
 The address is translated once, when word 3 is written, so a move cannot split a row write. A write
@@ -290,7 +304,8 @@ half 0 and then half 1. A read returns one half of the record in copy 0.
 Each access takes one retirement cycle, in which no result retires. It waits for a cycle with nothing
 to retire, for at most 32 cycles, and then takes the next cycle. All lanes of one result beat therefore
 always read the same version of every record. A key whose result retires after the write was
-acknowledged sees the new record.
+acknowledged sees the new record, so only the first four result beats after the acknowledge can still
+carry the old record (see Result beats).
 
 Group move
 ----------
@@ -303,7 +318,8 @@ Occupancy and decision
 
 Each bank has a credit counter of ``QUEUE_DEPTH`` credits (24). A key takes a credit of its bank at the
 third rising edge after the edge that transferred its beat, when the beat does not wait, and gives it
-back when its bank queue entry is freed. ``OCCUPANCY[b]`` is the number of credits in use.
+back when its bank queue entry is freed. A key whose directory entry is not valid takes no credit.
+``OCCUPANCY[b]`` is the number of credits in use.
 
 With ``REBALANCE.enable`` set, the decision logic picks:
 
@@ -321,6 +337,9 @@ decision waits while a move runs. Before a waiting decision starts, it is checke
 below ``threshold - margin`` with its chosen slot free, and the entry still valid in the source bank.
 Otherwise it is dropped.
 
+A single group whose own keys keep its bank above ``threshold`` moves again after every move, for as long
+as that traffic lasts. Clear ``REBALANCE.enable`` to stop it.
+
 High-water marks
 ~~~~~~~~~~~~~~~~
 
@@ -337,8 +356,9 @@ the highest occupancy of the burst until a write of the register or the core res
 
 A request to ``HIGH_WATER[b]`` acts in the core at one edge, the edge that ends the cycle in which the
 core executes it. That edge comes after ``ctl_req`` rises (after the request's synchronizer and decode
-cycles) and before ``ctl_ack`` rises. Its exact cycle depends on the phase of the two clocks, so at the
-ports the outcome is known within these bounds:
+cycles) and before ``ctl_ack`` rises. A read of ``OCCUPANCY[b]`` samples the counter at the same edge of
+its request as a read of ``HIGH_WATER[b]`` samples the mark. The exact cycle of that edge depends on the
+phase of the two clocks, so at the ports the outcome is known within these bounds:
 
 * A read returns the mark as it stands before its edge. The answer is at least every occupancy that the
   bank held since the mark last restarted and before ``ctl_req`` rose, and at most the highest occupancy
@@ -386,7 +406,7 @@ can interrupt, so it goes whole to the source before the flip or whole to the ta
 The flip waits until no row is dirty, no copy read is in flight, no copied row waits to be written and
 the last target write is done. It then writes the entry with the target bank and slot and sets the
 target slot mapped. The source slot stays mapped, named by no entry, until every key allocated before
-the flip has returned its result, and then becomes free.
+the flip has retired from the reorder buffer, and then becomes free.
 
 ``MOVE_STATUS`` holds: bit 0 a move is running, bit 1 a decision waits, bits 13:8 the entry, bits 19:16
 the source bank, bits 22:20 the source slot, bits 27:24 the target bank, bits 30:28 the target slot.
@@ -405,7 +425,7 @@ stays a move target until the copy access in flight, if any, has ended, and then
 waiting decision is not cancelled, but it is checked again before it starts.
 
 After the flip such a write takes effect as usual. The old source slot still becomes free only after
-the keys allocated before the flip have returned.
+the keys allocated before the flip have retired from the reorder buffer.
 
 Resets in operation
 -------------------
@@ -415,18 +435,24 @@ Core reset alone
 
 From the edge at which the core logic enters reset, ``key_ready`` and ``res_valid`` are low, every key
 in flight is lost, and every core register, the directory, the slot states and the move return to their
-reset values. SRAM contents are kept but are no longer named by any valid entry. The management side
-sees the core reset through a synchronizer. While it does, every request that needs the core completes
-at once with ``ctl_err``, and a request that was in flight to the core completes with ``ctl_err``.
-Management registers keep working. ``key_ready`` rises one cycle after the core leaves reset, and a
-beat offered at that edge is accepted.
+reset values. SRAM contents are kept but are no longer named by any valid entry. A move may have left a
+group's latest rows in a slot that software never wrote, so after a core reset write a group's rows again
+before you map it. ``key_ready`` rises one cycle after the core leaves reset, and a beat offered at that
+edge is accepted.
+
+The management side sees the core reset through a synchronizer. While it does, every request that needs
+the core completes at once with ``ctl_err``, and a request that was in flight to the core completes with
+``ctl_err``. A request whose acknowledge from the core reaches the management side before the reset does
+completes normally, and took effect before the reset. A row or next-hop write that fails because of the
+core reset may already have been written to its SRAM. Management registers keep working.
 
 Management reset alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
 From the edge at which the management logic enters reset, ``ctl_ack`` is low and a request in flight is
 dropped without completion. A control operation that the core had already started finishes there.
-Lookups go on unaffected. ``SCRATCH`` returns to 0.
+Lookups go on unaffected. ``SCRATCH`` returns to 0. A request still raised when the reset ends is taken
+as a new request.
 
 After either reset
 ~~~~~~~~~~~~~~~~~~
@@ -434,8 +460,12 @@ After either reset
 Before it takes a new request that needs the core, the management side sends one flush request across
 the crossing, which does nothing, and waits for its acknowledge and for the acknowledge to fall again.
 The core acknowledges a request only when it has no control operation in progress. An operation still
-running from before the reset therefore cannot acknowledge a new request. A request raised in the first
-cycle after the reset ends waits for the flush and then completes normally.
+running from before the reset therefore cannot acknowledge a new request.
+
+For a core reset, the management side sees the reset end two or three ``mgmt_clk`` edges after the core
+leaves it, and the first cycle after that is the first in which ``STATUS`` bit 0 reads 0. A request that
+needs the core and is raised before then completes at once with ``ctl_err``. A request raised in the
+first cycle after the reset ends waits for the flush and then completes normally.
 
 Concurrent requests on one resource
 -----------------------------------
@@ -453,7 +483,8 @@ Accepted write of the moving entry                Cancels an unflipped move, the
 Directory write mapping a move's source or        Fails, and has no effect on the move
 target slot
 Directory write that unmaps a slot while keys     The old slot stays mapped, and the write is
-that read it are in flight                        acknowledged after those keys have returned
+that read it are in flight                        acknowledged after those keys have retired
+                                                  from the reorder buffer
 Row write by entry in the cycle of a flip         Goes to the slot that the entry names when
                                                   word 3 is translated. A write to the source
                                                   before the flip marks the row dirty, so the

@@ -325,11 +325,12 @@ Case                              Steps and expected outcome
 ``move_decision_recheck``         Let a second decision wait while a move runs, then unmap its entry
                                   (or reserve its target slot). The waiting decision is dropped:
                                   no move of that entry starts and the reserved slot stays reserved.
-``dir_unmap_key_in_flight``       Send keys of entry ``e`` with ``res_ready`` low, then unmap
-                                  ``e``. The unmap is not acknowledged and ``SLOT`` of the old slot
-                                  reads 2 until the results of those keys have left. Then it reads
-                                  1. A row write by slot to it before then is impossible, because
-                                  the request has not completed.
+``dir_unmap_key_in_flight``       Send six beats of keys of entry ``e`` with ``res_ready`` low,
+                                  then unmap ``e``. The unmap is not acknowledged and ``SLOT`` of
+                                  the old slot reads 2 until those keys have retired from the
+                                  reorder buffer. Then it reads 1. A row write by slot to it
+                                  before then is impossible, because the request has not
+                                  completed.
 ``move_flip_pointer``             Send keys of the moving entry in every cycle around the flip with
                                   ``res_ready`` low. ``SLOT`` of the old slot reads 2 until the last
                                   key that could have used it has retired, then 0. Reserve and
@@ -356,16 +357,16 @@ Directory writes
 ~~~~~~~~~~~~~~~~
 
 The first draft of the specification said that the slot that entry ``e`` mapped before becomes
-reserved at once, so that software can free it once the keys that used it have returned. Software cannot
-see when that is, and the message model shows a key that reads the slot after software has written it by
-slot (case ``dir_unmap_key_in_flight``). The specification now says:
+reserved at once, so that software can free it once the keys that used it have retired from the reorder
+buffer. Software cannot see when that is, and the message model shows a key that reads the slot after
+software has written it by slot (case ``dir_unmap_key_in_flight``). The specification now says:
 
     A write of ``DIRECTORY[e]`` with bit 31 set maps entry ``e`` to the written bank and slot. It is
     accepted when the slot is reserved, or is the slot that entry ``e`` already maps. The slot then
     becomes mapped. A write with bit 31 clear unmaps entry ``e``. When an accepted write leaves the
     slot that entry ``e`` mapped before named by no entry, that slot stays mapped until every key
-    whose reorder slot was allocated before the write has returned its result. It then becomes
-    reserved, and only then is the write acknowledged. Any other write fails, so that two valid
+    whose reorder slot was allocated before the write has retired from the reorder buffer. It then
+    becomes reserved, and only then is the write acknowledged. Any other write fails, so that two valid
     entries never name one slot. A read returns the entry as the lookups see it.
 
 An unmap of an entry that is not valid is accepted and changes nothing.
@@ -374,7 +375,7 @@ Slot states
 ~~~~~~~~~~~
 
 The meaning of state 2 is now "mapped: a valid directory entry names it, or keys that read it before a
-flip or a directory write are still in flight".
+flip or a directory write have not yet retired from the reorder buffer".
 
 Failed writes and the cancel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -388,7 +389,8 @@ Request time
 ~~~~~~~~~~~~
 
 The paragraph on directory writes says that a directory write that unmaps a slot completes only
-when the keys allocated before it have returned, so it can wait as long as ``res_ready`` stays low.
+when the keys allocated before it have retired from the reorder buffer, so it can wait as long as
+``res_ready`` stays low.
 
 Concurrent requests
 ~~~~~~~~~~~~~~~~~~~
@@ -399,7 +401,8 @@ The table of concurrent requests has these rows:
 Case                                              Outcome
 ================================================  ==============================================
 Directory write that unmaps a slot, keys in       The old slot stays mapped and the write is
-flight that read it                               acknowledged after those keys have returned
+flight that read it                               acknowledged after those keys have retired
+                                                  from the reorder buffer
 Row write by entry in the cycle of a flip         Goes to the slot that the entry names when
                                                   word 3 is translated. A write to the source
                                                   before the flip marks the row dirty, so the
