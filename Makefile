@@ -178,9 +178,11 @@ include tools/bench.mk
 ci: ci-function flow-partition ci-early-top ci-cases check-top-cases check-bump-sources-cases check-ir-sources-cases
 
 ci-function: eco-sources
+	$(MAKE) eco-sources ECO_NAME=lfe_top_nexthop_access
 	signoff run signoff/lfe_partition.toml --only $(CI_CHECKS) -j $(THREADS)
 	signoff run signoff/lfe_top.toml --only $(CI_CHECKS) -j $(THREADS)
 	signoff run signoff/lfe_top_high_water.toml --only $(CI_ECO_CHECKS) -j $(THREADS)
+	signoff run signoff/lfe_top_nexthop_access.toml --only $(CI_ECO_CHECKS) -j $(THREADS)
 
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_ECO_CHECKS ?= lock,design,bench
@@ -199,7 +201,9 @@ ci-early-top: views-placed-partition
 # SPEF and SDC in a timing run of its corner. The checks' bad inputs run too.
 .PHONY: handoff signoff
 handoff: views-partition views-top views-eco
+	$(MAKE) views-eco ECO_NAME=lfe_top_nexthop_access
 	$(MAKE) check-notch check-notch-cases check-views check-views-cases check-views-eco check-notch-eco check-lef-eco check-lef-eco-cases
+	$(MAKE) check-views-eco check-notch-eco check-lef-eco ECO_NAME=lfe_top_nexthop_access
 
 # Picture of the top from its merged GDS, for the README
 # The picture draws the outline, the partitions, the SRAMs and the area of the standard cells, and no
@@ -216,18 +220,18 @@ picture-top: $(PICTURE_LAYOUT).gds
 # Rebuild both levels to GDS, judge each with the sign-off command, then write and read back the hand-off
 # views and run the own checks
 # Each sign-off run takes its own report folder, and its console goes to NAME.console beside it and is
-# printed when the run ends. The three runs go side by side, each with $(THREADS) jobs; with --record, or
-# with SIGNOFF_SIDE_BY_SIDE=0, they go one at a time, since each record rewrites runs/signoff.csv and
-# three runs beside another large job ran out of memory (run r65). Every part runs even when an earlier one
+# printed when the run ends. The runs go one at a time, since three runs beside another large job ran out
+# of memory (run r65). SIGNOFF_SIDE_BY_SIDE=1 starts them side by side, each with $(THREADS) jobs, but not
+# with --record, since each record rewrites runs/signoff.csv. Every part runs even when an earlier one
 # fails; the target then names the parts that failed and fails. The runs compare their figures with
 # runs/signoff.csv. Give SIGNOFF_FLAGS=--record to write them there instead, after a change that moves
 # them, or SIGNOFF_FLAGS=--release for the release bars, which compare too.
 SIGNOFF_FLAGS ?=
-SIGNOFF_SIDE_BY_SIDE ?= 1
-SIGNOFF_CONFIGS := lfe_partition lfe_top lfe_top_high_water
+SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_CONFIGS := lfe_partition lfe_top lfe_top_high_water lfe_top_nexthop_access
 SIGNOFF_SPEF := $(foreach level,top partition,$(foreach corner,slow:SS fast:FF,\
   $(level):$(word 1,$(subst :, ,$(corner)))=$(BUILD)/signoff/lfe_$(level)/parasitics/$(word 2,$(subst :, ,$(corner))).spef))
-signoff: gds-partition gds-top gds-eco
+signoff: gds-partition gds-top gds-eco gds-eco-nexthop
 	@failed=""; mkdir -p $(BUILD)/signoff; \
 	for name in $(SIGNOFF_CONFIGS); do \
 	  rm -f $(BUILD)/signoff/$$name.rc; \
@@ -249,5 +253,6 @@ signoff: gds-partition gds-top gds-eco
 	  $(MAKE) -f tools/bench.mk $$check SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) checks-eco || failed="$$failed checks-eco"; \
+	$(MAKE) checks-eco ECO_NAME=lfe_top_nexthop_access || failed="$$failed checks-eco(nexthop)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"

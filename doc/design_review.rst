@@ -311,3 +311,50 @@ specification and the ECO plan alone. The bench run ``test=high_water`` holds th
      - medium
      - The hand-off writes every view of the ECO top from its database.
      - ``make handoff``
+
+Release 1.2.1: next-hop access
+------------------------------
+
+The change of release 1.2.1 (Laburnum-LFE plan, Release 1.2.1: the next-hop access ECO) was worked
+through on the specification's cases for next-hop records and result beats. The bench run
+``test=nexthop_stall`` holds the first case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - NH-1
+     - With ``res_ready`` low and the result path full, a half 1 write or a read of either half waits
+       until ``res_ready`` rises, against the bound of 32 cycles and the next, and the control port
+       waits behind it, even across a management reset.
+     - high
+     - The access takes the copies in the cycle after its turn whatever the result path does.
+     - ``test=nexthop_stall``, which fails on release 1.2's RTL
+   * - NH-2
+     - The access takes the copies while the read stage holds a beat, which then shows the access's
+       data.
+     - high
+     - The held beat is marked stale for a cycle and read again before it may leave.
+     - ``test=nexthop_stall`` (the record in the results, no result lost, doubled or reordered);
+       ``test=nexthop`` and ``test=ordering``
+   * - NH-3
+     - A write between a held beat's reads could give its lanes different versions of a record.
+     - medium
+     - A write goes to the four copies in one cycle, and the stale beat rereads every lane after it.
+     - ``test=nexthop_stall`` (no beat mixes the old and new record)
+   * - NH-4
+     - The held beat at the result port could change while ``res_ready`` is low.
+     - medium
+     - The access leaves the buffer and output registers alone.
+     - ``test=nexthop_stall`` and the bench's check of a held beat in every cycle
+   * - NH-5
+     - The ECO moves the loads of control nets that also reach registers that the patch keeps.
+     - medium
+     - The solver proves every register input behind a moved net, and the stage stops when one the patch
+       keeps would change.
+     - Sign-off of ``lfe_top_nexthop_access`` (equivalence with the patched RTL's netlist)

@@ -617,3 +617,59 @@ a burst and a read after it drains, a restart and a smaller second burst, every 
 run's traffic, writes and reads meeting credit changes, each reset alone in mid-traffic with a read in
 the first cycle after it ends, and the addresses around the region (``0x002F``, ``0x0030``, ``0x003F``,
 ``0x0040``).
+
+Release 1.2.1: the next-hop access ECO
+--------------------------------------
+
+Release 1.2.1 mends the next-hop access under a backed-up result port (Laburnum-LFE interface, Next-hop
+records: an access takes one retirement cycle after at most 32 cycles). In release 1.2 an access entered
+the address stage only when that stage was free, and with ``res_ready`` low and the result path full the
+stage held a retired beat until ``res_ready`` rose. The change is a second patch in ``eco/``, applied after
+the high-water patch, and a second ECO, ``lfe_top_nexthop_access``, on the routed high-water top. It uses
+the stages of release 1.2, and the release's RTL, testbench and layouts stay as they are.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+All of it lies in ``lfe_nexthop``:
+
+* An access takes its turn whatever the result path does. In the next cycle (``address_access``) it
+  drives the four copies from the request's index, which the request holds until it is done, as it holds
+  the write data. A write still goes to every copy in that cycle, and a read to copy 0.
+* A beat held in the read stage loses its reread in that cycle, so it is marked stale (``read_stale``) for
+  one cycle, is read again, and cannot leave before. The buffer and output registers are not touched, so
+  the beat at the result port stays as it is while ``res_ready`` is low.
+* A beat in the address stage stays there during the access cycle, since the copies did not read it, and
+  retirement waits with it.
+* ``read_access``, ``read_access_read``, ``address_access`` and ``address_write`` load every cycle. The
+  acknowledge and read data follow the access cycle by two cycles, as before.
+
+With ``res_ready`` high an access takes the same cycles as in release 1.2, so latency and rate are
+unchanged. A beat reread after a write reads the new record in all four copies, so all lanes of a beat
+still read one version. It retired before the acknowledge and leaves within the four beats that
+Laburnum-LFE interface, Result beats, allows.
+
+The ECO
+~~~~~~~
+
+The change alters three control signals, the load enables of the address and read stages and the
+retirement enable, and with them the inputs of some 500 registers, 284 of them in the reorder buffer.
+Copying each changed cone, as release 1.2 did, would add about 1,280 gates. The cone comparison
+therefore first looks for layout nets whose loads can move to a net of the patched netlist: for each
+layout net that computes a function the patched netlist lacks, and whose inputs are all right, it finds
+the value that the net would need in every pattern to give the register inputs behind it their patched
+values, ranks the patched nets by the patterns that they get wrong, and keeps the move that brings those
+inputs nearest. Moves change the patterns behind them, so the nets are found again after each move. The
+SMT solver then proves every register input behind a moved net, with the moves made, equal to the patched
+netlist's, and any input that it cannot prove is copied as before. The moved nets' old drivers drive
+nothing afterwards and are removed with the dead gates. Synthesis names a register after its signal and
+its generic type, so a register that loses its enable keeps the layout's name.
+
+Sign-off and tests
+~~~~~~~~~~~~~~~~~~
+
+The ECO top has its own configuration, ``signoff/lfe_top_nexthop_access.toml``, with the top's limits,
+a ``[frozen]`` table against the high-water top and the targets of release 1.2's ECO. The testbench gains
+``test=nexthop_stall``: keys at full rate with ``res_ready`` low until ``key_ready`` falls, then a half 1
+write and a read of each half, each required to complete within its bound while ``res_ready`` stays low,
+and the new record checked in the results once ``res_ready`` rises.

@@ -2,6 +2,7 @@
 """Functional ECO cones from a patched netlist."""
 
 import argparse
+import copy
 import fnmatch
 import glob
 import gzip
@@ -228,6 +229,15 @@ class Netlist:
             return net
         raise SystemExit(f"eco cones: unparsed net {net}")
 
+    def rename(self, names):
+        """Give cells the names that the mapping holds."""
+        self.cells = {names.get(name, name): value for name, value in self.cells.items()}
+        self.driver = {net: (names.get(cell, cell), pin) for net, (cell, pin) in self.driver.items()}
+        loads = defaultdict(list)
+        for net, items in self.loads.items():
+            loads[net] = [(names.get(cell, cell), pin) for cell, pin in items]
+        self.loads = loads
+
     def is_output(self, master, pin):
         if master in self.macro_outputs:
             return pin in self.macro_outputs[master] or re.sub(r"\[\d+\]$", "", pin) in self.macro_outputs[master]
@@ -413,6 +423,220 @@ def sinks(netlist):
     return found
 
 
+def fanout(netlist, net, aliases):
+    """Gate output nets behind a net, up to registers, clock gates, macros and ports, and the inputs reached."""
+    nets = []
+    reached = set()
+    seen = {net}
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        for alias in aliases.get(current, []):
+            if alias not in seen:
+                seen.add(alias)
+                stack.append(alias)
+        if current in netlist.outputs:
+            reached.add(("port", current))
+        for cell, pin in netlist.loads.get(current, []):
+            master, connections = netlist.cells[cell]
+            if netlist.is_state(cell):
+                if pin not in CLOCK_PINS and pin not in SCAN_PINS:
+                    reached.add(("cell", cell, pin))
+                continue
+            for out_pin, out_net in connections.items():
+                if netlist.is_output(master, out_pin) and out_net not in seen:
+                    seen.add(out_net)
+                    nets.append(out_net)
+                    stack.append(out_net)
+    return nets, reached
+
+
+def rectify(patched, layout, patched_sinks, layout_sinks, changed, by_signature, solver, limit, log):
+    """Layout nets whose loads can move to patched nets, and the changed inputs that this settles."""
+    aliases = defaultdict(list)
+    for left, right in layout.assigns.items():
+        aliases[right].append(left)
+    code = {}
+
+    def evaluate(master, pin, values):
+        key = (master, pin)
+        if key not in code:
+            code[key] = compile(to_python(layout.functions[master][pin]), key[0], "eval")
+        return eval(code[key], {}, {"v": values}) & MASK
+
+    def patterns(net, overrides, region, memo):
+        while net in layout.assigns:
+            net = layout.assigns[net]
+        if net in overrides:
+            return overrides[net]
+        if net not in region:
+            return layout.signature(net, source_signature)
+        if net not in memo:
+            cell, pin, master, inputs = layout.gate_inputs(net)
+            memo[net] = evaluate(master, pin, {p: patterns(n, overrides, region, memo) for p, n in inputs.items()})
+        return memo[net]
+
+    def distance(overrides, region, reached):
+        memo = {}
+        total = 0
+        for sink in reached:
+            if sink not in patched_sinks or sink not in layout_sinks:
+                continue
+            value = patterns(layout_sinks[sink], overrides, region, memo)
+            total += (value ^ patched.signature(patched_sinks[sink], source_signature)).bit_count()
+        return total
+
+    # Find the layout functions that the patched netlist does not have
+    # A net is wrong when no patched net computes its patterns or their complement, and it is first when
+    # none of its gate's inputs is wrong. Moves change the patterns behind them, so both are found again
+    # after each move.
+    patched_signatures = set()
+    for net in patched.driver:
+        patched_signatures.add(patched.signature(net, source_signature))
+    changed_cells = [sink for sink in changed if sink[0] == "cell" and sink in layout_sinks]
+    cone = set()
+    for sink in changed_cells:
+        cone.update(net for net in layout.order(layout_sinks[sink], set()) if layout.source(net) is None)
+    fresh = set()
+    for sink in changed_cells:
+        for net in patched.order(patched_sinks[sink], set()):
+            if patched.source(net) is None:
+                signature = patched.signature(net, source_signature)
+                if signature not in by_signature and (~signature & MASK) not in by_signature:
+                    fresh.add(net)
+    constants = [(None, False, 0), (None, False, MASK)]
+
+    moves = {}
+    region_of = {}
+
+    def current():
+        region = set().union(*region_of.values()) if region_of else set()
+        overrides = {other: value for other, (_, value) in moves.items()}
+        return region, overrides
+
+    def first_wrong():
+        region, overrides = current()
+        memo = {}
+        wrong = set()
+        for net in cone:
+            if net in moves:
+                continue
+            value = patterns(net, overrides, region, memo)
+            if value not in patched_signatures and (~value & MASK) not in patched_signatures:
+                wrong.add(net)
+        return sorted(net for net in wrong if not any(n in wrong for n in layout.gate_inputs(net)[3].values()))
+
+    def values(overrides, region, reached):
+        memo = {}
+        return {sink: patterns(layout_sinks[sink], overrides, region, memo) for sink in reached
+                if sink in patched_sinks and sink in layout_sinks}
+
+    def best_move(net):
+        region, overrides = current()
+        nets, reached = fanout(layout, net, aliases)
+        trial_region = region | set(nets)
+        every = set(reached)
+        for other in moves:
+            every |= fanout(layout, other, aliases)[1]
+        before = distance(overrides, trial_region, every)
+
+        # Find the value that the net needs in each pattern
+        # With the net held at 0 and at 1, an input that only one of the two makes right fixes the net's
+        # value in that pattern. The candidates are ranked by the patterns that they get wrong.
+        low = values(dict(overrides, **{net: 0}), trial_region, every)
+        high = values(dict(overrides, **{net: MASK}), trial_region, every)
+        need_low = 0
+        need_high = 0
+        for sink in low:
+            target = patched.signature(patched_sinks[sink], source_signature)
+            need_low |= ~(low[sink] ^ target) & (high[sink] ^ target) & MASK
+            need_high |= (low[sink] ^ target) & ~(high[sink] ^ target) & MASK
+        options = [((value & need_low).bit_count() + (~value & need_high & MASK).bit_count(), "", None, False, value)
+                   for value in (0, MASK)]
+        for candidate in fresh:
+            value = patched.signatures[candidate]
+            for inverted, term in ((False, value), (True, ~value & MASK)):
+                wrong = (term & need_low).bit_count() + (~term & need_high & MASK).bit_count()
+                options.append((wrong, candidate, candidate, inverted, term))
+        options.sort()
+        best = None
+        for _, _, candidate, inverted, value in options[:6]:
+            after = distance(dict(overrides, **{net: value}), trial_region, every)
+            if after < before and (best is None or after - before < best[0]):
+                best = (after - before, candidate, inverted, value, set(nets))
+        return best
+
+    # Move one net's loads at a time, the move that brings the register inputs nearest their patched values
+    # Each first wrong net keeps the gain of its best move from the last time it was tried, and only the
+    # net on top is tried again, since a move made elsewhere rarely makes another one better. Nets that a
+    # move makes first are tried when they appear.
+    frontier = first_wrong()
+    print(f"eco cones: {len(cone)} layout nets behind the changed inputs, {len(frontier)} first wrong ones, "
+          f"{len(fresh)} new patched functions", flush=True)
+    tried = set()
+    queue = []
+    for net in frontier:
+        tried.add(net)
+        best = best_move(net)
+        if best is not None:
+            queue.append((best[0], net))
+    queue.sort()
+    while queue and len(moves) < limit:
+        _, net = queue.pop(0)
+        best = best_move(net)
+        if best is None:
+            continue
+        if queue and best[0] > queue[0][0]:
+            queue.append((best[0], net))
+            queue.sort()
+            continue
+        gain, candidate, inverted, value, nets = best
+        moves[net] = ((candidate, inverted, value), value)
+        region_of[net] = nets
+        target = candidate if candidate else f"constant {1 if value else 0}"
+        log(f"eco cones: the loads of {net} move to {'the complement of ' if inverted else ''}{target}, "
+            f"{-gain} pattern bits nearer")
+        for other in first_wrong():
+            if other not in tried:
+                tried.add(other)
+                best = best_move(other)
+                if best is not None:
+                    queue.append((best[0], other))
+        queue.sort()
+
+    # Prove every register input behind a moved net on the layout with the moves made
+    settled = set()
+    if moves:
+        moved = copy.copy(layout)
+        moved.label = "m"
+        moved.smt = {}
+        for net, ((candidate, inverted, value), _) in moves.items():
+            if candidate is None:
+                term = "true" if value else "false"
+            else:
+                name = solver.net(patched, candidate)
+                term = f"(not {name})" if inverted else name
+            for alias in [net] + aliases.get(net, []):
+                moved.smt[alias] = term
+        reached = set()
+        for net in moves:
+            reached |= fanout(layout, net, aliases)[1]
+        for sink in sorted(reached):
+            if sink not in patched_sinks or sink not in layout_sinks:
+                raise SystemExit(f"eco cones: {sink} behind a moved net has no patched counterpart")
+            if solver.equal(patched, patched_sinks[sink], moved, layout_sinks[sink]):
+                settled.add(sink)
+            elif sink not in changed:
+                raise SystemExit(f"eco cones: moving the loads would change {sink}, which the patch keeps")
+    exclude = set()
+    for net in moves:
+        exclude.add(net)
+        exclude.update(region_of[net])
+    for signature in list(by_signature):
+        by_signature[signature] = [net for net in by_signature[signature] if net not in exclude]
+    return {net: move for net, (move, _) in moves.items()}, [sink for sink in changed if sink not in settled], aliases
+
+
 WORK = None
 
 
@@ -443,9 +667,11 @@ def main():
     parser.add_argument("--expect", action="append", required=True, help="a pattern of the registers that may change")
     parser.add_argument("--ignore-port", action="append", default=[], help="an output port that layout rewires")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--rectify", type=int, default=0, help="at most this many layout nets whose loads may move")
     parser.add_argument("--edits", required=True, help="the edit list for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    sys.setrecursionlimit(100000)
 
     functions = read_functions(args.lib_dir)
     outputs = macro_pins(args.lef)
@@ -454,6 +680,25 @@ def main():
     layout = Netlist("l", args.layout, functions, outputs)
     print(f"eco cones: {len(patched.cells)} patched and {len(layout.cells)} layout cells", flush=True)
     table = {}
+
+    # Pair registers whose type suffix changed
+    # Synthesis names a register after its signal and its generic type ($_DFFE_PP_ and the like), so a
+    # register that gains or loses an enable or a reset keeps only its signal name. It takes the layout's name.
+    def signal_name(name):
+        return re.sub(r"\$_[A-Z]+_[A-Z0-9]+_$", "", name)
+    layout_by_signal = defaultdict(list)
+    for name in layout.cells:
+        if layout.is_state(name) and name not in patched.cells:
+            layout_by_signal[signal_name(name)].append(name)
+    renamed = {}
+    for name in patched.cells:
+        if patched.is_state(name) and name not in layout.cells:
+            matches = layout_by_signal.get(signal_name(name), [])
+            if len(matches) == 1 and signal_name(name) != name:
+                renamed[name] = matches[0]
+    patched.rename(renamed)
+    for name, layout_name in sorted(renamed.items()):
+        print(f"eco cones: register {name} takes the layout's name {layout_name}", flush=True)
 
     # Compare every register input of the patched netlist with the layout's
     # Equal structure proves a cone unchanged, different patterns prove it changed, and the solver
@@ -493,11 +738,6 @@ def main():
                     changed.append(sink)
     changed.sort()
     print(f"eco cones: {len(patched_sinks)} register inputs and ports compared: {proved}", flush=True)
-    outside = [sink for sink in changed
-               if sink[0] != "cell" or not any(fnmatch.fnmatchcase(sink[1], pattern) for pattern in args.expect)]
-    if outside:
-        raise SystemExit(f"eco cones: {len(outside)} changed inputs outside the expected registers, "
-                         f"first {outside[:5]}")
     print(f"eco cones: {len(new_cells)} new registers, {len(changed)} changed register inputs", flush=True)
 
     # Index the layout's nets by their patterns
@@ -519,6 +759,24 @@ def main():
         nets = by_signature.get(signature, [])
         return sorted(nets, key=lambda n: (n in layout.driver and family(layout.cells[layout.driver[n][0]][0])
                                            in BUFFER_FAMILIES, n))[:4]
+
+    # Move the loads of changed control nets
+    # A changed control signal, such as a stage's load enable, changes the input of every register that it
+    # reaches. Where moving the loads of a layout net to a patched net gives those inputs their patched
+    # function, the edit moves the loads instead of copying each register's cone. The shared patterns rank
+    # the candidates, and the solver proves every input behind a moved net.
+    moves = {}
+    aliases = {}
+    if args.rectify:
+        moves, changed, aliases = rectify(patched, layout, patched_sinks, layout_sinks, changed, by_signature, solver,
+                                          args.rectify, lambda line: print(line, flush=True))
+        print(f"eco cones: {len(moves)} nets move their loads, {len(changed)} register inputs left to copy",
+              flush=True)
+    outside = [sink for sink in changed
+               if sink[0] != "cell" or not any(fnmatch.fnmatchcase(sink[1], pattern) for pattern in args.expect)]
+    if outside:
+        raise SystemExit(f"eco cones: {len(outside)} changed inputs outside the expected registers, "
+                         f"first {outside[:5]}")
 
     # Build the new registers
     twins = dict(zip(args.scan_twins.split()[0::2], args.scan_twins.split()[1::2]))
@@ -603,7 +861,24 @@ def main():
                 realized[output_net] = name
         return realized[net]
 
-    sys.setrecursionlimit(100000)
+    moved_loads = 0
+    for net, (candidate, complement, value) in sorted(moves.items()):
+        if candidate is None:
+            tie = new_cell("TIEHIx1_ASAP7_75t_R" if value else "TIELOx1_ASAP7_75t_R")
+            target = new_net()
+            edits.append(("connect", tie, "H" if value else "L", target))
+        else:
+            target = realize(candidate)
+        if complement:
+            inverter = new_cell("INVx1_ASAP7_75t_R")
+            output = new_net()
+            edits.append(("connect", inverter, "A", target))
+            edits.append(("connect", inverter, "Y", output))
+            target = output
+        for alias in [net] + aliases.get(net, []):
+            for cell, pin in layout.loads.get(alias, []):
+                edits.append(("connect", cell, pin, target))
+                moved_loads += 1
     reconnected = []
     for sink in changed:
         _, cell, pin = sink
@@ -621,17 +896,25 @@ def main():
         handle.write(f"patched_cells {len(patched.cells)}\nlayout_cells {len(layout.cells)}\n")
         for key, value in proved.items():
             handle.write(f"inputs_{key} {value}\n")
-        handle.write(f"new_registers {len(new_cells)}\nchanged_inputs {len(changed)}\n")
+        handle.write(f"new_registers {len(new_cells)}\nrenamed_registers {len(renamed)}\n")
+        handle.write(f"changed_inputs {len(changed)}\n")
         handle.write(f"reconnected_inputs {len(reconnected)}\nnew_gates {gates}\n")
+        handle.write(f"moved_nets {len(moves)}\nmoved_loads {moved_loads}\n")
         handle.write(f"reused_nets {reused}\ninverted_nets {inverted}\nsolver_queries {solver.queries + len(undecided)}\n")
         for name in new_cells:
             handle.write(f"new {name}\n")
+        for name, layout_name in sorted(renamed.items()):
+            handle.write(f"renamed {name} {layout_name}\n")
+        for net, (candidate, complement, value) in sorted(moves.items()):
+            target = candidate if candidate else f"constant_{1 if value else 0}"
+            handle.write(f"moved {net} {'~' if complement else ''}{target}\n")
         for item in reconnected:
             handle.write(f"reconnected {item}\n")
         for sink in changed:
             handle.write(f"changed {'/'.join(sink[1:])}\n")
     print(f"eco cones: {len(new_cells)} registers and {gates} gates to add ({reused} nets reused, {inverted} "
-          f"through an inverter), {len(reconnected)} register inputs of the release reconnected, "
+          f"through an inverter), {len(moves)} nets with {moved_loads} loads moved, "
+          f"{len(reconnected)} register inputs of the release reconnected, "
           f"{solver.queries + len(undecided)} proofs")
 
 

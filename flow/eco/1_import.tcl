@@ -1,11 +1,11 @@
-# High-water ECO: patched cones, scan and clock
+# ECO: patched cones, scan and clock
 
 source [file join [file dirname [info script]] .. top common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
-read_db $hw_base
+read_db $eco_base
 foreach sdc $sdc_files {
   read_sdc $sdc
 }
@@ -43,7 +43,7 @@ set touched {}
 set new_cells {}
 set clock_pins {}
 set loosened {}
-set handle [open $hw_edits]
+set handle [open $eco_edits]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string match "#*" $line]} {
     continue
@@ -179,7 +179,7 @@ proc neighbour_points {inst} {
   return $points
 }
 set unplaced [lmap name $new_cells { find_object inst $name }]
-for {set pass 1} {$pass <= $hw_place_passes && [llength $unplaced]} {incr pass} {
+for {set pass 1} {$pass <= $eco_place_passes && [llength $unplaced]} {incr pass} {
   set places {}
   foreach inst $unplaced {
     set points [lsearch -all -inline -index 0 [neighbour_points $inst] 1]
@@ -250,7 +250,7 @@ foreach entry $clock_pins {
   set best ""
   foreach leaf $leaves {
     set leaf_net [[$leaf findITerm Y] getNet]
-    if {[dict exists $leaf_sinks [$leaf_net getName]] && [dict get $leaf_sinks [$leaf_net getName]] >= $hw_leaf_sinks} {
+    if {[dict exists $leaf_sinks [$leaf_net getName]] && [dict get $leaf_sinks [$leaf_net getName]] >= $eco_leaf_sinks} {
       continue
     }
     set gap [distance $inst $leaf]
@@ -292,7 +292,7 @@ foreach name [lsort [lmap entry $clock_pins { lindex $entry 0 }]] {
   lassign [$inst getLocation] x y
   foreach entry $chain_flops {
     lassign $entry flop chain flop_x flop_y
-    if {[dict exists $chain_added $chain] && [dict get $chain_added $chain] >= $hw_chain_flops} {
+    if {[dict exists $chain_added $chain] && [dict get $chain_added $chain] >= $eco_chain_flops} {
       continue
     }
     set gap [expr {abs($x - $flop_x) + abs($y - $flop_y)}]

@@ -1,4 +1,4 @@
-# High-water ECO: route the touched nets
+# ECO: route the touched nets
 
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# High-water ECO: setup and limits at the slow corner
+# ECO: setup and limits at the slow corner
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. signoff_corner.tcl]
@@ -17,8 +17,8 @@ report_checks -path_delay max -group_path_count 5 -format end -scene slow > $bui
 
 # Keep the routed database when setup keeps its margin
 set stage 3_setup_eco
-if {$setup >= $hw_setup_margin && $limits == 0} {
-  puts [format "eco: setup WNS %.1f ps keeps the %.1f ps margin, nothing to edit" $setup $hw_setup_margin]
+if {$setup >= $eco_setup_margin && $limits == 0} {
+  puts [format "eco: setup WNS %.1f ps keeps the %.1f ps margin, nothing to edit" $setup $eco_setup_margin]
   close [open $build_dir/reports/${stage}_edits.txt w]
   close [open $build_dir/reports/${stage}_touched_nets.txt w]
   report_stage_timing $stage
@@ -29,7 +29,7 @@ if {$setup >= $hw_setup_margin && $limits == 0} {
 # Repair setup and limits on the touched nets alone
 repair_touched $stage {
   repair_design
-  repair_timing -setup -setup_margin $hw_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
 }
 report_stage_timing $stage
 save_stage $stage

@@ -1,4 +1,4 @@
-# High-water ECO: hold at the fast corner and the final database
+# ECO: hold at the fast corner and the final database
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] .. signoff_corner.tcl]
@@ -17,12 +17,12 @@ set hold [worst_hold]
 
 # Repair hold on the touched nets alone when it is short of the margin
 set stage 4_hold_eco
-if {$hold >= $hw_hold_margin} {
-  puts [format "eco: hold WNS %.1f ps keeps the %.1f ps margin, nothing to edit" $hold $hw_hold_margin]
+if {$hold >= $eco_hold_margin} {
+  puts [format "eco: hold WNS %.1f ps keeps the %.1f ps margin, nothing to edit" $hold $eco_hold_margin]
   close [open $build_dir/reports/${stage}_edits.txt w]
 } else {
   repair_touched $stage {
-    repair_hold $hw_hold_margin
+    repair_hold $eco_hold_margin
   }
 }
 report_stage_timing $stage

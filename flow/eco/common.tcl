@@ -1,4 +1,4 @@
-# High-water ECO helpers
+# ECO helpers
 
 source [file join [file dirname [info script]] .. top common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
@@ -22,16 +22,21 @@ proc touched_nets {} {
   return $nets
 }
 
-# Hold the release's cells and untouched nets
+# Hold the base's cells and untouched nets
 # Repair can then size or buffer only the new cells and the nets that the edit made or changed.
 proc hold_release {touched} {
-  global hw_prefix
+  global eco_prefix eco_new_registers
   set block [ord::get_db_block]
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match ${hw_prefix}* $name] && ![string match u_config.high_water* $name] &&
-        ![string match u_config.region_high_water* $name] && ![$inst isDoNotTouch]} {
+    set new [string match ${eco_prefix}* $name]
+    foreach pattern $eco_new_registers {
+      if {[string match $pattern $name]} {
+        set new 1
+      }
+    }
+    if {!$new && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -68,11 +73,24 @@ proc cell_masters {} {
 # ECO's prefix, so that the frozen check tells them from the release's, and their nets count as touched
 # for the stages after this one.
 proc repair_touched {stage repair} {
-  global build_dir hw_prefix
+  global build_dir eco_prefix
   set block [ord::get_db_block]
   remove_fillers
   set held [hold_release [touched_nets]]
   set before [cell_masters]
+
+  # Lock the held cells in place
+  # Repair moved a release cell by two sites in run r66, although it was held, so each held cell is locked
+  # until the repair's cells are legalized, and the stage stops if one moved.
+  set locked {}
+  set places {}
+  foreach object $held {
+    if {![catch {$object getPlacementStatus} status] && $status eq "PLACED"} {
+      $object setPlacementStatus LOCKED
+      lappend locked $object
+      dict set places [$object getName] [$object getLocation]
+    }
+  }
   global_route -start_incremental -allow_congestion
   uplevel #0 $repair
   release_holds $held
@@ -81,8 +99,8 @@ proc repair_touched {stage repair} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $before [$inst getName]]} {
-      if {![string match ${hw_prefix}* [$inst getName]]} {
-        $inst rename ${hw_prefix}[$inst getName]
+      if {![string match ${eco_prefix}* [$inst getName]]} {
+        $inst rename ${eco_prefix}[$inst getName]
       }
       lappend lines "[$inst getName]  added  $master"
     } elseif {[dict get $before [$inst getName]] ne $master} {
@@ -107,6 +125,16 @@ proc repair_touched {stage repair} {
   }
   puts "eco: [dict size $changed] cells added or resized by repair"
   lassign [finish_edits $changed $stage] violations antennas fill_violations
+  set moved 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "eco: $moved release cells moved in repair"
+  }
   if {$violations > 0 || $antennas > 0 || $fill_violations > 0} {
     error "eco: $violations route, $antennas antenna and $fill_violations fill violations left"
   }

@@ -1,4 +1,4 @@
-# High-water ECO targets
+# ECO targets
 
 .PHONY: eco-sources synth-eco cones-eco final-eco gds-eco flow-eco clean-eco
 
@@ -12,34 +12,34 @@ $(ECO_SOURCES)/done: $(ECO_SOURCES).stamp
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
 	@echo "eco: sources patched with $(ECO_PATCHES)"
 	@touch $@
-$(lfe_top_high_water_RTL) $(ECO_SOURCES)/tb/lfe_tb.sv $(ECO_SOURCES)/tb/lfe_model.sv: $(ECO_SOURCES)/done ;
+$(ECO_RTL) $(ECO_SOURCES)/tb/lfe_tb.sv $(ECO_SOURCES)/tb/lfe_model.sv: $(ECO_SOURCES)/done ;
 
 # Synthesize the patched top with the release's script and settings
 synth-eco: $(ECO)/synth/lfe_top.v
-$(ECO)/synth/lfe_top.stamp: $(lfe_top_high_water_RTL) $(lfe_top_SDC) $(lfe_top_MACRO_LIBS) $(SYNTH_SCRIPTS_lfe_top)
+$(ECO)/synth/lfe_top.stamp: $(ECO_RTL) $(lfe_top_SDC) $(lfe_top_MACRO_LIBS) $(SYNTH_SCRIPTS_lfe_top)
 
-# Compare the patched netlist with the release's routed top and list the edits
-# Only lfe_config's registers may change, and the scan outputs, which layout rewires, are left out.
-ECO_CONES := python3 scripts/eco_cones.py --patched $(ECO)/synth/lfe_top.v --layout $(TOP)/final/lfe_top.v \
+# Compare the patched netlist with the base's routed top and list the edits
+# Only the ECO's own unit may change, and the scan outputs, which layout rewires, are left out.
+ECO_CONES := python3 scripts/eco_cones.py --patched $(ECO)/synth/lfe_top.v --layout $(ECO_BASE)/final/lfe_top.v \
   --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --lef $(TOP_PARTITION_VIEWS)/lfe_partition.lef \
   --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --scan-twins "DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2" \
-  --expect 'u_config.*' --ignore-port 'scan_out*' --jobs $(THREADS)
+  --expect '$(ECO_EXPECT)' --prefix $(ECO_PREFIX) --rectify $(ECO_MOVES) --ignore-port 'scan_out*' --jobs $(THREADS)
 cones-eco: $(ECO)/cones/edits.tsv
-$(ECO)/cones.stamp: $(ECO)/synth/lfe_top.v $(TOP)/final/lfe_top.v scripts/eco_cones.py
+$(ECO)/cones.stamp: $(ECO)/synth/lfe_top.v $(ECO_BASE)/final/lfe_top.v scripts/eco_cones.py flow/eco/config.mk
 $(ECO)/cones/edits.tsv: $(ECO)/cones.stamp
 	@mkdir -p $(@D)
 	$(ECO_CONES) --edits $@.new --report $(@D)/report.txt > $(@D)/cones.log 2>&1 || { tail -n 20 $(@D)/cones.log; exit 1; }
 	@grep "^eco cones: " $(@D)/cones.log
 	mv $@.new $@
 
-# Edit, route and repair the release's top
+# Edit, route and repair the base's top
 final-eco: $(ECO)/4_hold_eco.odb
-$(ECO)/1_import.stamp: $(TOP)/final/lfe_top.odb $(ECO)/cones/edits.tsv
+$(ECO)/1_import.stamp: $(ECO_BASE)/final/lfe_top.odb $(ECO)/cones/edits.tsv
 $(ECO)/2_route.stamp: $(ECO)/1_import.odb
 $(ECO)/3_setup_eco.stamp: $(ECO)/2_route.odb flow/signoff_corner.tcl
 $(ECO)/4_hold_eco.stamp: $(ECO)/3_setup_eco.odb flow/signoff_corner.tcl
-$(foreach stage,$(lfe_top_high_water_STAGES),\
-  $(eval $(ECO)/$(stage).stamp: $(lfe_top_high_water_FLOW)/$(stage).tcl $(lfe_top_high_water_SETTINGS)))
+$(foreach stage,$($(ECO_NAME)_STAGES),\
+  $(eval $(ECO)/$(stage).stamp: $($(ECO_NAME)_FLOW)/$(stage).tcl $($(ECO_NAME)_SETTINGS)))
 $(ECO)/final/lfe_top.odb $(ECO)/final/lfe_top.def $(ECO)/final/lfe_top.v: $(ECO)/4_hold_eco.odb ;
 
 # Stream the ECO top to GDS as the release's top is streamed
@@ -56,12 +56,17 @@ $(ECO)/final/lfe_top.gds: $(ECO)/gds.stamp $(lfe_top_GDS_CELLS)
 
 flow-eco: gds-eco
 
+# The next-hop access ECO, on the high-water top
+.PHONY: gds-eco-nexthop
+gds-eco-nexthop: gds-eco
+	$(MAKE) gds-eco ECO_NAME=lfe_top_nexthop_access
+
 clean-eco:
 	rm -rf $(ECO)
 
 # Views of the ECO top for chip integration, written as the release top's
-lfe_top_high_water_VIEWS := abstract slow typical fast
-lfe_top_high_water_MODE_VIEWS := $(VIEW_MODES)
+$(ECO_NAME)_VIEWS := abstract slow typical fast
+$(ECO_NAME)_MODE_VIEWS := $(VIEW_MODES)
 ECO_HANDOFF_VIEWS := $(ECO)/views/lfe_top.lef $(ECO)/views/lfe_top.v $(ECO)/views/lfe_top_scan_chains.txt \
   $(foreach mode,$(VIEW_MODES),$(ECO)/views/lfe_top_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/lfe_top_$(corner).lib $(ECO)/views/lfe_top_$(corner).spef)
@@ -85,7 +90,7 @@ check-views-eco:
 	@mkdir -p $(CHECKS_DIR)/views_eco
 	@for item in $(ECO_VIEW_READS); do \
 	  set -- $$(echo $$item | tr ':' ' '); \
-	  name=lfe_top_high_water_$$1_$$2_$$3; \
+	  name=$(ECO_NAME)_$$1_$$2_$$3; \
 	  log=$(CHECKS_DIR)/views_eco/$$name.log; \
 	  $(call read_views,lfe_top,$$1,$$2,$$3,$(ECO)/views,$(CHECKS_DIR)/views_eco/$$name.rpt) > $$log 2>&1 \
 	    || { tail -n 20 $$log; echo "MISS views: $$name did not read or time"; exit 1; }; \
@@ -119,9 +124,9 @@ check-lef-eco-cases:
 
 # Own checks of the ECO top, on its final layout and its sign-off run
 # Each runs even when an earlier one fails, and the target names those that failed.
-ECO_SIGNOFF := $(BUILD)/signoff/lfe_top_high_water
-ECO_CHECKS := $(BUILD)/checks_eco
-# The ECO adds no hold repair cell, so the census finds the release top's 639 (run r57).
+ECO_SIGNOFF := $(BUILD)/signoff/$(ECO_NAME)
+ECO_CHECKS := $(BUILD)/checks_$(ECO_NAME)
+# Neither ECO adds a hold repair cell, so the census finds the release top's 639 (run r57).
 ECO_HOLD_CELLS := 639
 ECO_FLAT_SPEF := top:slow=$(ECO_SIGNOFF)/parasitics/SS.spef top:fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
   partition:slow=$(BUILD)/signoff/lfe_partition/parasitics/SS.spef partition:fast=$(BUILD)/signoff/lfe_partition/parasitics/FF.spef
@@ -145,20 +150,23 @@ checks-eco:
 	  HOLD_CENSUS_CELLS_lfe_top=$(ECO_HOLD_CELLS) \
 	  || failed="$$failed hold-census"; \
 	$(MAKE) -f tools/bench.mk scan-shift-top SCAN_TOP_NETLIST=$(ECO)/final/lfe_top.v \
-	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v SCAN_DIR=$(BUILD)/verif_scan_eco || failed="$$failed scan-shift-top"; \
-	$(MAKE) -f tools/bench.mk reset-x RESET_X_DESIGN=designs/lfe_top_high_water.json \
-	  RESET_X_BENCH=$(ECO_SOURCES)/tb/lfe_reset_x_tb.sv RESET_X_DIR=$(BUILD)/verif_reset_x_eco || failed="$$failed reset-x"; \
+	  SCAN_PARTITION_NETLIST=$(PARTITION_FINAL).v SCAN_DIR=$(BUILD)/verif_scan_$(ECO_NAME) || failed="$$failed scan-shift-top"; \
+	$(MAKE) -f tools/bench.mk reset-x RESET_X_DESIGN=designs/$(ECO_NAME).json \
+	  RESET_X_BENCH=$(ECO_SOURCES)/tb/lfe_reset_x_tb.sv RESET_X_DIR=$(BUILD)/verif_reset_x_$(ECO_NAME) || failed="$$failed reset-x"; \
 	$(MAKE) -f tools/bench.mk bench-starts BENCH_RTL_DIR=$(ECO_SOURCES)/rtl BENCH_TB_DIR=$(ECO_SOURCES)/tb \
-	  BENCH_DESIGN=designs/lfe_top_high_water.json BENCH_DIR=$(BUILD)/bench_eco || failed="$$failed bench-starts"; \
+	  BENCH_DESIGN=designs/$(ECO_NAME).json BENCH_DIR=$(BUILD)/bench_$(ECO_NAME) || failed="$$failed bench-starts"; \
 	if [ -n "$$failed" ]; then echo "checks-eco: FAILED:$$failed"; exit 1; fi; \
 	echo "checks-eco: every check passed"
 
-# Figures of the edit against the release top, from the ECO stages' reports
+# Figures of the edit against the base top, from the ECO stages' reports
+comma := ,
+space := $(subst ,, )
 eco-figures: $(ECO)/final/lfe_top.def
 	mkdir -p $(ECO_CHECKS)
-	$(ECO_FIGURES) --eco $(ECO) --release-def $(TOP)/final/lfe_top.def \
-	  --release-synth $(TOP)/synth/reports/summary.txt --eco-synth $(ECO)/synth/reports/summary.txt \
-	  --pending signoff/pending --out $(ECO_CHECKS)/eco_figures.txt
+	$(ECO_FIGURES) --eco $(ECO) --release-def $(ECO_BASE)/final/lfe_top.def \
+	  --release-synth $(ECO_BASE)/synth/reports/summary.txt --eco-synth $(ECO)/synth/reports/summary.txt \
+	  --prefix $(ECO_PREFIX) --new-registers '$(subst $(space),$(comma),$(ECO_NEW_REGISTERS))' \
+	  --pending signoff/pending --pending-key $(ECO_NAME):goals:eco_cells_over_budget --out $(ECO_CHECKS)/eco_figures.txt
 
 # Run the figures on bad inputs, which they must fail
 .PHONY: eco-figures-cases
@@ -172,8 +180,8 @@ picture-eco: $(ECO)/final/lfe_top.gds
 	@mkdir -p $(BUILD)/pictures
 	python3 scripts/gds_picture.py --gds $(ECO)/final/lfe_top.gds --def $(ECO)/final/lfe_top.def \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	  --mark 'eco_hw_*' --mark 'u_config.high_water*' --mark 'u_config.region_high_water*' \
-	  --out $(BUILD)/pictures/lfe_top_high_water.png --mark-out $(BUILD)/pictures/lfe_top_high_water_cells.png --width 800
+	  --mark '$(ECO_PREFIX)*' $(foreach pattern,$(ECO_NEW_REGISTERS),--mark '$(pattern)') \
+	  --out $(BUILD)/pictures/$(ECO_NAME).png --mark-out $(BUILD)/pictures/$(ECO_NAME)_cells.png --width 800
 
 # Hold the partitions' register means and the arrival spread of the flat timing to the release's bars
 # Release 1.1.1 kept every partition's mean within 20 ps of the top's and the spread within 45 ps, at SS
