@@ -43,7 +43,7 @@ $(SYNTH_NETLISTS): $(BUILD)/%.v: $(BUILD)/%.stamp
 # The patched copy of the RTL goes through the top's own script and settings.
 $(ECO)/synth/lfe_top.v: $(ECO)/synth/lfe_top.stamp
 	@mkdir -p $(@D)
-	SYNTH_FILES="$(lfe_top_high_water_RTL)" SYNTH_SDC="$(lfe_top_SDC)" SYNTH_MACRO_LIBS="$(lfe_top_MACRO_LIBS)" \
+	SYNTH_FILES="$(ECO_RTL)" SYNTH_SDC="$(lfe_top_SDC)" SYNTH_MACRO_LIBS="$(lfe_top_MACRO_LIBS)" \
 	  SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth_top.tcl \
 	  > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -E "^synth:|FLOW-040" $(@D)/synth.log
