@@ -69,8 +69,7 @@
       "+test=reset",
       "+test=random",
       "+test=model_cases",
-      "+test=high_water",
-      "+test=nexthop_stall"
+      "+test=high_water"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,10 +34,11 @@ ECO views               ``check-lef-eco``,              none                    
                         ``check-notch-eco``
 ======================  ==============================  ===========================  =====================
 
-``make checks-eco`` runs the checks of the ECO top of release 1.2 on its final layout and its sign-off
-run: the ECO figures, SLVT, flat timing and skew, the routed buses, the IR maps, the hold census, the scan
+``make checks-eco`` runs the checks of an ECO top on its final layout and its sign-off run, the
+high-water top of release 1.2 by default and the next-hop access top of release 1.2.1 with
+``ECO_NAME=lfe_top_nexthop_access``: the ECO figures, SLVT, flat timing and skew, the routed buses, the IR maps, the hold census, the scan
 shift simulation, the four-state reset check and the bench from four start states on the patched RTL.
-The ECO figures compare the ECO's final DEF with the release top's: cells added, removed, resized and
+The ECO figures compare the ECO's final DEF with its base top's: cells added, removed, resized and
 moved, and release nets rerouted. They fail when more cells are added than 1.5 times the cells that
 synthesis adds for the patch (unless ``signoff/pending`` lists that miss under the sign-off's goal, when
 they print it as open), when a release cell moves or is resized, when a removed cell is not a dead gate of
@@ -341,3 +342,27 @@ logic, nine of which it fails. What it leaves open:
   core in reset. The case retries it, as the release's ``reset`` run does.
 * ``hw_all_banks`` drives the virus run's traffic pattern on six banks, not the virus run itself, to keep
   the run under five seconds. The other ten banks are checked to read 0.
+
+Testbench case for the next-hop access
+--------------------------------------
+
+The case ``nexthop_stall`` of the bench run ``test=nexthop`` (release 1.2.1) holds design review row
+NH-1. It writes records 0 to 15, maps one group in each of four banks, one a partition, and times a half
+0 write, a half 1 write and a read of each half of record 5 with nothing to retire. With ``res_ready`` low
+it then offers four keys a cycle until ``key_ready`` stays low for 20 cycles, and repeats the four
+accesses with new halves, each bounded by its idle time plus the retirement wait of 33 core cycles,
+rounded up to management cycles, and one cycle of crossing phase. After ``res_ready`` rises it checks that
+no result is lost, every key sent after the half 1 write's acknowledge returns the new record, no later
+result returns the old one once the new one has shown, and no beat mixes the two. It fails on release
+1.2's RTL, where the half 1 write and both reads wait for ``res_ready``, and passes with the patch in both
+simulators. Run as a bench run of its own, it caught a hand mutant of the patched RTL in which the output
+register loads in the access cycle, and a copy of the case that took the acknowledge 400 cycles early
+failed its check of the new record. What it leaves open:
+
+* The bound is relative to the measured idle time, so a change that slowed every access alike would pass.
+* Retirement is not seen at the ports, so only keys sent after the acknowledge must return the new
+  record. Results that leave after the acknowledge with the old record are counted and allowed.
+* The case checks the held beat after each access, and the bench's own check does so in every cycle.
+* The clocks' phases are fixed, so every seed meets the same phase, and only record 5 and one access of
+  each kind are tested.
+

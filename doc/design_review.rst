@@ -316,8 +316,8 @@ Release 1.2.1: next-hop access
 ------------------------------
 
 The change of release 1.2.1 (Laburnum-LFE plan, Release 1.2.1: the next-hop access ECO) was worked
-through on the specification's cases for next-hop records and result beats. The bench run
-``test=nexthop_stall`` holds the first case.
+through on the specification's cases for next-hop records and result beats. The case ``nexthop_stall`` of
+the bench run ``test=nexthop`` holds the first of them.
 
 .. list-table::
    :header-rows: 1
@@ -334,24 +334,24 @@ through on the specification's cases for next-hop records and result beats. The 
        waits behind it, even across a management reset.
      - high
      - The access takes the copies in the cycle after its turn whatever the result path does.
-     - ``test=nexthop_stall``, which fails on release 1.2's RTL
+     - Case ``nexthop_stall`` of ``test=nexthop``, which fails on release 1.2's RTL
    * - NH-2
      - The access takes the copies while the read stage holds a beat, which then shows the access's
        data.
      - high
      - The held beat is marked stale for a cycle and read again before it may leave.
-     - ``test=nexthop_stall`` (the record in the results, no result lost, doubled or reordered);
-       ``test=nexthop`` and ``test=ordering``
+     - Case ``nexthop_stall`` (the record in the results, no result lost, doubled or reordered);
+       ``test=ordering``
    * - NH-3
      - A write between a held beat's reads could give its lanes different versions of a record.
      - medium
      - A write goes to the four copies in one cycle, and the stale beat rereads every lane after it.
-     - ``test=nexthop_stall`` (no beat mixes the old and new record)
+     - Case ``nexthop_stall`` (no beat mixes the old and new record)
    * - NH-4
      - The held beat at the result port could change while ``res_ready`` is low.
      - medium
      - The access leaves the buffer and output registers alone.
-     - ``test=nexthop_stall`` and the bench's check of a held beat in every cycle
+     - Case ``nexthop_stall`` and the bench's check of a held beat in every cycle
    * - NH-5
      - The ECO moves the loads of control nets that also reach registers that the patch keeps.
      - medium

@@ -368,6 +368,21 @@ those of release 1.1.1. For the chip:
 * Timing at the ports: port skew of ``core_clk`` at SS is 19.9 ps against 19.5 ps, and the mean clock
   arrival of the top's registers at SS is 336.5 ps against 335.8 ps (run r62).
 
+Release 1.2.1: what changes for the chip
+----------------------------------------
+
+Release 1.2.1 is a second functional ECO, on the routed top of release 1.2. It mends a next-hop access
+that waited for ``res_ready`` (Laburnum-LFE interface, Next-hop records), and the register map, the ports
+and the partition stay as they are. For the chip:
+
+* The netlist, the Liberty views of the three corners, the SPEF of each corner and the GDS of the top are
+  new, written by ``make handoff`` from the ECO's database (``build/lfe_top_nexthop_access/views``). The
+  constraints of both modes are the release's, since the ECO adds no port, clock or exception.
+* The scan chain file is new. The one new flip-flop lengthens chain 6 of the top by one.
+* The pins and the LEF are those of release 1.1.1, which ``make check-lef-eco
+  ECO_NAME=lfe_top_nexthop_access`` compares, and the frozen check holds the outline, the pins, the
+  placement of every cell of release 1.2 and the clock tree's cells.
+
 Figures that rest on estimates
 ------------------------------
 

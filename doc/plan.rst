@@ -669,7 +669,8 @@ Sign-off and tests
 ~~~~~~~~~~~~~~~~~~
 
 The ECO top has its own configuration, ``signoff/lfe_top_nexthop_access.toml``, with the top's limits,
-a ``[frozen]`` table against the high-water top and the targets of release 1.2's ECO. The testbench gains
-``test=nexthop_stall``: keys at full rate with ``res_ready`` low until ``key_ready`` falls, then a half 1
-write and a read of each half, each required to complete within its bound while ``res_ready`` stays low,
-and the new record checked in the results once ``res_ready`` rises.
+a ``[frozen]`` table against the high-water top and the targets of release 1.2's ECO. The run
+``test=nexthop`` gains a second case, ``nexthop_stall``, since the sign-off allows twelve bench runs: keys
+at full rate with ``res_ready`` low until ``key_ready`` falls, then a half 1 write and a read of each half,
+each required to complete within its bound while ``res_ready`` stays low, and the new record checked in
+the results once ``res_ready`` rises.

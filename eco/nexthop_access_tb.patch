@@ -1,6 +1,6 @@
 --- a/tb/lfe_tb.sv
 +++ b/tb/lfe_tb.sv
-@@ -2452,6 +2452,234 @@
+@@ -2452,6 +2452,235 @@
      end
    endtask
  
@@ -93,7 +93,7 @@
 +
 +  // Next-hop writes and reads while the result path is full and res_ready is low
 +  task automatic test_nexthop_stall();
-+    int entries[4] = '{3, 17, 40, 58};
++    int entries[4] = '{23, 17, 40, 58};
 +    int banks[4] = '{1, 6, 11, 12};
 +    int record_index = 5;
 +    bit [15:0] half_0 = ADDR_NEXTHOP + 16'(2 * record_index);
@@ -126,8 +126,9 @@
 +    repeat (4)
 +      stim.record_pool.push_back(record_index);
 +    wr(ADDR_DEFAULT_NEXTHOP, stim.default_index);
++    stim.traffic_entries.delete();
 +    foreach (entries[i]) begin
-+      load_group(entries[i], banks[i], (banks[i] * 5) % 8, 4, 0);
++      load_group(entries[i], banks[i], (banks[i] * 5 + 3) % 8, 4, 0);
 +      stim.traffic_entries.push_back(entries[i]);
 +    end
 +
@@ -235,11 +236,15 @@
    // Resets of one domain at a time
    task automatic test_reset();
      bit err;
-@@ -3874,6 +4102,7 @@
+@@ -3873,7 +4102,10 @@
+       "control": test_control();
        "ordering": test_ordering();
        "move": test_move();
-       "nexthop": test_nexthop();
-+      "nexthop_stall": test_nexthop_stall();
+-      "nexthop": test_nexthop();
++      "nexthop": begin
++        test_nexthop();
++        test_nexthop_stall();
++      end
        "reset": test_reset();
        "random": test_random();
        "model_cases": test_model_cases();
