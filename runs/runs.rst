@@ -440,3 +440,21 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - as r57
      - partition and top 0 judged; LVS 0 opens, 0 shorts
      - release not complete: no verdict for the ECO top
+   * - r66
+     - next-hop access ECO top, 42ca31e to a393a83, on the high-water top
+     - GDS; cone trials; a first sign-off that failed levels (no partition run on the machine)
+     - +92.2 (flow, func, SS)
+     - 0
+     - +7.8 (flow, FF, both modes)
+     - as r57
+     - 0 router; 28 checks passed, DRC among them
+     - 306 cells added, 208 removed, 24 nets' loads moved; 1,283 gates when every cone is copied
+   * - r67
+     - next-hop access ECO top, a393a83, signoff --record
+     - SIGNOFF OPEN (cell budget); figures recorded
+     - +92.6 (func, SS)
+     - 0
+     - +7.8 (FF, both modes)
+     - as r57
+     - 0 judged; LVS 0 opens, 0 shorts
+     - 50,524 cells; IR 1.142 / 1.490%

@@ -59,3 +59,25 @@ lfe_top_high_water,setup_slack_ns,0.092945
 lfe_top_high_water,synth_cells,41965
 lfe_top_high_water,timed_endpoints,71928
 lfe_top_high_water,wire_length_um,620690
+lfe_top_nexthop_access,bench_depth_to_remap_cycles,6
+lfe_top_nexthop_access,bench_key_to_result_cycles,14
+lfe_top_nexthop_access,bench_lookups_per_cycle,4
+lfe_top_nexthop_access,bench_move_full_load_cycles,2832
+lfe_top_nexthop_access,bench_nexthop_stall_mgmt_cycles,9
+lfe_top_nexthop_access,bench_nexthop_write_mgmt_cycles,9
+lfe_top_nexthop_access,bench_virus_lookups_per_cycle,3.967
+lfe_top_nexthop_access,bench_virus_moves,4
+lfe_top_nexthop_access,cell_area_um2,8417.47
+lfe_top_nexthop_access,core_area_um2,120787
+lfe_top_nexthop_access,die_area_um2,173765
+lfe_top_nexthop_access,eco_cells_over_budget,603
+lfe_top_nexthop_access,excepted_endpoints,23778
+lfe_top_nexthop_access,exceptions,14
+lfe_top_nexthop_access,hold_slack_ns,0.007813
+lfe_top_nexthop_access,max_delays_ns,23.0935
+lfe_top_nexthop_access,period_ns,1.176
+lfe_top_nexthop_access,power_mw,83.9715
+lfe_top_nexthop_access,setup_slack_ns,0.092596
+lfe_top_nexthop_access,synth_cells,41767
+lfe_top_nexthop_access,timed_endpoints,71934
+lfe_top_nexthop_access,wire_length_um,625695
