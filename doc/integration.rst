@@ -382,6 +382,8 @@ and the partition stay as they are. For the chip:
 * The pins and the LEF are those of release 1.1.1, which ``make check-lef-eco
   ECO_NAME=lfe_top_nexthop_access`` compares, and the frozen check holds the outline, the pins, the
   placement of every cell of release 1.2 and the clock tree's cells.
+* Timing at the ports: port skew of ``core_clk`` at SS is 19.2 ps against release 1.2's 19.9 ps, and the
+  mean clock arrival of the top's registers at SS is 336.6 ps against 336.5 ps (run r67).
 
 Figures that rest on estimates
 ------------------------------

@@ -458,3 +458,12 @@ Figures through the SRAMs, whose Liberty views are typical only, are estimates.
      - as r57
      - 0 judged; LVS 0 opens, 0 shorts
      - 50,524 cells; IR 1.142 / 1.490%
+   * - r68
+     - next-hop access ECO top, 8e79fed, signoff --release; four layouts rebuilt in a fresh clone
+     - SIGNOFF FAIL on the listed cell budget alone (30 checks pass, the record among them)
+     - +92.6 (func, SS)
+     - 0
+     - +7.8 (FF, both modes)
+     - as r57
+     - 0 judged; LVS 0 opens, 0 shorts
+     - layouts byte for byte those of r64 and r66; checks-eco passes

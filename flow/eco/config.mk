@@ -6,7 +6,9 @@
 # sign-off configuration and design description of the same name. ECO_MOVES is the most layout nets whose
 # loads the cone comparison may move to a patched net. The next-hop change alters the load enables of the
 # next-hop stages and the retirement enable, which reach some 500 register inputs, so moving those nets'
-# loads costs far fewer cells than copying every cone (run r66).
+# loads costs far fewer cells than copying every cone (run r66). ECO_HOLD_CELLS is the hold repair cells
+# that the census must find: neither ECO adds one, the high-water top keeps release 1.1.1's 639 (run r57),
+# and the next-hop access ECO removes 49 of them with the dead gates of its cones (run r66).
 ECO_NAME ?= lfe_top_high_water
 ECO_NAMES := lfe_top_high_water lfe_top_nexthop_access
 ifeq ($(ECO_NAME),lfe_top_high_water)
@@ -16,6 +18,7 @@ ECO_EXPECT := u_config.*
 ECO_NEW_REGISTERS := u_config.high_water* u_config.region_high_water*
 ECO_PREFIX := eco_hw_
 ECO_MOVES := 0
+ECO_HOLD_CELLS := 639
 else ifeq ($(ECO_NAME),lfe_top_nexthop_access)
 ECO_BASE := $(BUILD)/lfe_top_high_water
 ECO_PATCHES := eco/high_water_rtl.patch eco/high_water_tb.patch eco/nexthop_access_rtl.patch \
@@ -24,6 +27,7 @@ ECO_EXPECT := u_nexthop.*
 ECO_NEW_REGISTERS := u_nexthop.read_stale*
 ECO_PREFIX := eco_nh_
 ECO_MOVES := 24
+ECO_HOLD_CELLS := 590
 else
 $(error ECO_NAME $(ECO_NAME) is none of $(ECO_NAMES))
 endif

@@ -126,8 +126,6 @@ check-lef-eco-cases:
 # Each runs even when an earlier one fails, and the target names those that failed.
 ECO_SIGNOFF := $(BUILD)/signoff/$(ECO_NAME)
 ECO_CHECKS := $(BUILD)/checks_$(ECO_NAME)
-# Neither ECO adds a hold repair cell, so the census finds the release top's 639 (run r57).
-ECO_HOLD_CELLS := 639
 ECO_FLAT_SPEF := top:slow=$(ECO_SIGNOFF)/parasitics/SS.spef top:fast=$(ECO_SIGNOFF)/parasitics/FF.spef \
   partition:slow=$(BUILD)/signoff/lfe_partition/parasitics/SS.spef partition:fast=$(BUILD)/signoff/lfe_partition/parasitics/FF.spef
 .PHONY: checks-eco eco-figures
